@@ -1,0 +1,103 @@
+=================
+mpd Design Review
+=================
+
+1 Findings
+==========
+
+The architecture of mpd was checked, before any design work, by working
+concrete cases through it against the requirements. Every finding is a case
+that fails, and is listed in the following table with its severity, the fix or
+the reason for none, and the testbench run or flow check that covers it.
+Testbench runs are named by their +test option. Findings R11 to R16 were worked
+on the architecture later and are kept in the same table.
+
+===  ==============================================  ========  ==================================================  ==========================
+ID   Failing case                                    Severity  Fix, or reason for none                             Covered by
+===  ==============================================  ========  ==================================================  ==========================
+R1   Four split halves of two doorbells arrive back  high      The offer register is reloaded every cycle with     +test=split,
+     to back with every context free. The offer                the lowest free context other than the one it       +test=workload
+     register still holds the context the first                offers, taken or not, and the credit keeps that
+     miss took, so the second doorbell's first half            context in reserve.
+     overwrites the first doorbell's tag, and the
+     first doorbell is never completed.
+R2   A registered sq_ready lets the output register  high      sq_ready is the one unregistered input. It drives   +test=toggle,
+     show a slot again at the edge that pops it, so            the load enable of a two-entry output stage and     +test=workload
+     the slot is popped twice. Lowering sq_valid on            the read-pointer increment, and the buffer is read
+     alternate cycles instead halves the drain rate            two slots ahead.
+     to 625 M slots/s.
+R3   Writing one page entry drives all 128 bits of   high      A page entry write is a read-modify-write over two  +test=table
+     a PT word, because the macro has no write                 macro cycles with tlp_ready held low.
+     mask, so the three other entries of the word
+     are lost.
+R4   With the queue engine stalled and 3 free        high      The credit counts the beat that may be accepted at  +test=stall, +test=flush
+     slots, the buffer term of the credit misses               the coming edge and is on contexts alone. Ordering
+     the beats before the merge stage, so nine                 selects only when the free slots exceed the slot
+     doorbells enter and a slot is overwritten                 writes in flight, so complete contexts wait in
+     before it is read. With one free context the              place.
+     registered tlp_ready lets two missing beats
+     in.
+R5   A core reset alone clears the write pointer     high      A reset of one domain alone keeps its pointer, so   +test=resets
+     while the buffer is empty with both pointers              written slots are still delivered and none twice.
+     at 0x25, so five Gray bits change at once and             The pointers are cleared only by the handshake of
+     the qe side can deliver a stale doorbell. A               R13.
+     short qe reset alone fails in the same way.
+R6   A flushed doorbell's late half enters, opens a  high      The flushed tag and its missing bytes move to a     +test=flush
+     context, and the next doorbell's first half to            four-entry discard list, and later beats inside
+     that line completes it, so a line of two                  the missing bytes are dropped and logged.
+     doorbells is delivered.
+R7   A core reset alone after an odd number of       high      The handshake is four-phase on levels, and each     +test=resets
+     accesses clears the core's toggle copy, so the            side returns to idle from its own reset. The core
+     APB side completes a write that never                     reset notice is passed to apb_clk, and an access
+     happened. An APB reset alone makes the core               that meets a core reset ends with apb_pslverr.
+     perform an access that was never issued.
+R8   A tap built at -80 ps at SS is about -46 ps at  high      The schedule lists every offset at SS and at FF,    offset check at SS and FF,
+     FF, 34 ps off its value, and at -60 ps the RA             -100 ps and -57 ps, the 20 ps tolerance is checked  hold at FF in sign-off
+     and SB write pins fail hold at FF by about 13             at both corners, and macro hold is judged against   timing, hold-buffer area
+     ps.                                                       the launching register.                             check
+R9   Adding the 380 ps insertion to the 440 ps       medium    Port registers stay unscheduled and near the mean,  port budgets in sign-off
+     output budget gives -142 ps on qe_clk. That               the tlp_ready register no later than the mean, the  timing, hold-buffer area
+     sum is not a fault, because the budgets count             qe test clock multiplexer sits beside the qe_clk    check
+     from the mean clock arrival. A port register              pin, and the input hold buffers are counted in the
+     30 ps late does take the last 15 ps of                    hold budget.
+     tlp_ready, and every input register needs
+     about one hold buffer at FF.
+R10  The planned region widths add to 185 of 202 µm  medium    The ingress band is sized from its cells at 22 µm,  density map and layout
+     and leave about 4,800 µm² for about 5,050 µm²             and the width it frees goes to the contexts and     picture of the first
+     of contexts and ordering, while a 45 µm                   ordering.                                           placement
+     ingress band is 25% full.
+R11  With the buffer full, one context free and      high      The timeout tick is frozen, for context counts and  +test=stall
+     tlp_ready low, a context holding bytes 0 to 31            discard entries alike, while an eligible complete
+     expires while its second half waits at the                context waits for a submission slot.
+     port, and the discard entry then ages out
+     before the half enters. The half opens a
+     context that the next doorbell to the line
+     completes, so old and new bytes are delivered
+     together.
+R12  A page is rewritten to another interface while  high      A table write sends a flush token down the lookup   +test=table
+     a doorbell to one of its lines is half done.              pipeline in order with the beats. At the merge
+     The new owner's doorbell matches the open                 stage it drops the open contexts of that page or
+     context, completes it and leaves in the old               interface and logs TABLE_FLUSH, without discard
+     owner's queue.                                            entries. Each context stores its interface.
+R13  A core reset starts just before a qe reset      high      The pointer clear is decided in the core domain     +test=resets
+     ends. The core side sees both resets and                  only and carried out by a four-phase handshake. No
+     clears the write pointer, but the qe side has             slot is written and sq_valid stays low until it is
+     left reset and keeps its read pointer at 37,              done.
+     so 219 stale slots are delivered.
+R14  47 contexts expire on one tick while their      high      An expired context is flushed only when a discard   +test=flush
+     second halves wait at the port. More are                  entry is free, and the others stay open and can
+     flushed than the four discard entries can                 still match.
+     hold, so a late half without an entry opens a
+     context that a later doorbell completes.
+R15  A core reset alone falls between the two        high      Core reset clears the portal enable. Every write    +test=resets
+     halves of a doorbell. The second half then                is dropped until software has stopped doorbells,
+     opens a context after the reset, and the next             let the port drain and set the enable again.
+     doorbell to that line completes it with its
+     own first half.
+R16  44 split doorbells are open among 48 contexts,  high      No change to the credit, because a hit is known     +test=open_rate,
+     and each beat hits an open context. Every beat            only at the merge stage. Full rate needs 7 free     +test=workload
+     is still charged a context, so only about                 contexts, so the 48 open contexts at full rate
+     three beats enter in five cycles, and none                need NUM_CONTEXTS of at least 55, and throughput
+     enters at 47 open.                                        is measured with NUM_CONTEXTS - 7 contexts open.
+===  ==============================================  ========  ==================================================  ==========================
+

@@ -1,0 +1,592 @@
+===========================
+mpd Interface Specification
+===========================
+
+1 Ports
+=======
+
+mpd has three functional ports, one per clock domain, and the scan pins. Every
+output is driven from a flop, and every input except sq_ready is captured in a
+flop. The delays are the external budgets in mode func, counted from the mean
+clock arrival at the port registers. The minimum delay of every input and
+output is 0.
+
+1.1 West edge
+-------------
+
+The TLP ingress port on the west edge has the pins listed in the following
+table.
+
+=============  =========  =====  ============  ==========  ================================================
+Port           Direction  Width  Clock         Delay       Function
+=============  =========  =====  ============  ==========  ================================================
+tlp_valid      in         1      core_clk      in 380 ps   a beat is present
+tlp_ready      out        1      core_clk      out 430 ps  a beat is accepted at an edge at which it is
+                                                           high
+tlp_sop        in         1      core_clk      in 380 ps   first beat of a TLP
+tlp_eop        in         1      core_clk      in 380 ps   last beat of a TLP
+tlp_hdr        in         128    core_clk      in 380 ps   header, DW0 to DW3
+tlp_pfx_valid  in         1      core_clk      in 380 ps   a TLP prefix is present
+tlp_pfx        in         32     core_clk      in 380 ps   TLP prefix
+tlp_data       in         512    core_clk      in 380 ps   payload, DW-aligned
+core_clk       in         1      clock                     core clock, 1.05 GHz
+core_rst_n     in         1      asynchronous              core reset, active low, asynchronous
+=============  =========  =====  ============  ==========  ================================================
+
+1.2 East edge
+-------------
+
+The submission port on the east edge has the pins listed in the following
+table.
+
+========  =========  =====  ============  ==========  ======================================
+Port      Direction  Width  Clock         Delay       Function
+========  =========  =====  ============  ==========  ======================================
+sq_valid  out        1      qe_clk        out 440 ps  a slot is shown
+sq_ready  in         1      qe_clk        in 400 ps   pop the slot shown (not registered)
+sq_data   out        512    qe_clk        out 440 ps  line data of the slot
+sq_queue  out        12     qe_clk        out 440 ps  global queue of the slot
+sq_level  out        8      qe_clk        out 440 ps  slots written and not popped, 0 to 128
+qe_clk    in         1      clock                     queue-engine clock, 1.25 GHz
+qe_rst_n  in         1      asynchronous              qe reset, active low, asynchronous
+========  =========  =====  ============  ==========  ======================================
+
+1.3 South edge
+--------------
+
+The APB port and the scan pins on the south edge are listed in the following
+table. The scan pins are timed in mode shift only, and in mode func test_mode
+and scan_en must be 0.
+
+===========  =========  =====  ============  ============  =========================================
+Port         Direction  Width  Clock         Delay         Function
+===========  =========  =====  ============  ============  =========================================
+apb_psel     in         1      apb_clk       in 2,500 ps   select
+apb_penable  in         1      apb_clk       in 2,500 ps   access phase
+apb_pwrite   in         1      apb_clk       in 2,500 ps   write
+apb_paddr    in         12     apb_clk       in 2,500 ps   byte address
+apb_pwdata   in         32     apb_clk       in 2,500 ps   write data
+apb_prdata   out        32     apb_clk       out 2,500 ps  read data
+apb_pready   out        1      apb_clk       out 2,500 ps  access complete
+apb_pslverr  out        1      apb_clk       out 2,500 ps  access failed, valid with apb_pready
+apb_irq      out        1      apb_clk       out 2,500 ps  error log holds records and IRQ_EN is set
+apb_clk      in         1      clock                       APB clock, 200 MHz
+apb_rst_n    in         1      asynchronous                APB reset, active low, asynchronous
+scan_clk     in         1      clock                       scan shift clock, 100 MHz
+scan_en      in         1      scan_clk                    scan shift enable
+test_mode    in         1      static                      selects scan_clk for every register
+scan_in      in         16     scan_clk                    chain inputs
+scan_out     out        16     scan_clk                    chain outputs
+===========  =========  =====  ============  ============  =========================================
+
+2 Ingress beats
+===============
+
+2.1 Transfer
+------------
+
+A beat is accepted at a rising edge of core_clk at which tlp_valid and tlp_ready
+are both high. Each beat carries one TLP with its header on tlp_hdr and its
+prefix on tlp_pfx. tlp_ready is a register and may fall while tlp_valid is
+high. The controller then holds the beat until it is accepted.
+
+2.2 Header
+----------
+
+The header fields that the block uses are listed in the following table. DW0 is
+tlp_hdr[31:0], DW1 is tlp_hdr[63:32], DW2 is tlp_hdr[95:64] and DW3 is
+tlp_hdr[127:96]. Other header bits are ignored.
+
+==============  ======================  ==================================================
+Field           tlp_hdr bits            Use
+==============  ======================  ==================================================
+Fmt             [31:29]                 3'b010 for a 3-DW header with data, 3'b011 for a
+                                        4-DW header with data
+Type            [28:24]                 5'b00000 for a memory request
+EP              [14]                    poisoned
+Length          [9:0]                   payload length in DW, 0 means 1024
+First DW BE     [35:32]                 byte enables of payload DW 0
+Last DW BE      [39:36]                 byte enables of the last payload DW
+Tag             [47:40]                 ignored
+Requester ID    [63:48]                 checked against the interface entry
+Address[63:32]  [95:64]                 4-DW header, and 0 for a 3-DW header
+Address[31:2]   [127:98] (4-DW) or      DW3 is ignored for a 3-DW header
+                [95:66] (3-DW)
+==============  ======================  ==================================================
+
+A memory write has Fmt 3'b010 or 3'b011 and Type 5'b00000. For a record of any
+other TLP, the address is taken as for a 4-DW header when Fmt[0] is 1 and as
+for a 3-DW header when it is 0.
+
+2.3 Prefix
+----------
+
+A PASID prefix is present when tlp_pfx_valid is 1 and tlp_pfx[31:24] is 8'h91.
+Its fields are PASID (tlp_pfx[19:0]), Execute Requested (tlp_pfx[20], ignored)
+and Privileged Mode Requested, PMR (tlp_pfx[21]). Any other prefix is ignored,
+and the TLP then counts as having no PASID and PMR 0.
+
+2.4 Payload and line address
+----------------------------
+
+The payload is DW-aligned from tlp_data[31:0]. Payload DW j is
+tlp_data[32j+31:32j], for j from 0 to Length - 1, and byte b of a DW is bits
+[8b+7:8b]. With s = address[5:2], payload DW j goes to line DW s + j, which is
+line bytes 4(s + j) to 4(s + j) + 3. First DW BE applies to payload DW 0, Last
+DW BE to payload DW Length - 1, and every other DW has all 4 bytes enabled. The
+enabled bytes form the beat's byte-valid mask over the 64 bytes of the line.
+
+The line address is address[63:6]. The page index is address[22:12], the line
+within the page is address[11:6], and the line tag is {page index, line}, which
+is address[22:6] (17 bits).
+
+3 Checks and drops
+==================
+
+Every accepted beat is checked, and a beat that fails is dropped and logged with
+the reason code listed in the following table. Where several reasons apply, the
+lowest code is logged. Codes 1 to 12 are decided in the lookup, and codes 13 to
+15 at the merge stage.
+
+====  ==============  ==================================================================
+Code  Name            Drop when
+====  ==============  ==================================================================
+1     MULTI_BEAT      tlp_sop is 1 and tlp_eop is 0, the first beat of a TLP longer than
+                      one beat. Every beat with tlp_sop at 0, inside such a TLP or not,
+                      is dropped without a record, and a beat with tlp_sop at 1 always
+                      starts a new TLP.
+2     NOT_MWR         the TLP is not a memory write
+3     MALFORMED       EP is 1, or Length is 0 or above 16, or First DW BE is 0, or
+                      Length is 1 and Last DW BE is not 0, or Length is above 1 and Last
+                      DW BE is 0
+4     CROSS_LINE      address[5:2] + Length is above 16
+5     PORTAL_OFF      CTRL.PORTAL_EN is 0
+6     OUT_OF_WINDOW   address[63:23] differs from {WIN_HI, WIN_LO[31:23]}
+7     PAGE_INVALID    the page entry's valid bit is 0
+8     PERMISSION      not (perm[0] and (perm[2] if PMR is 1, else perm[1]))
+9     IFACE_DISABLED  the interface entry's enable bit is 0
+10    RID_MISMATCH    the Requester ID differs from the interface entry's requester ID
+11    PASID_MISMATCH  the interface entry requires a PASID, and the TLP has no PASID
+                      prefix or its PASID differs from the entry's
+12    QUEUE_RANGE     the page entry's queue is not below the interface entry's queue
+                      count
+13    TIMEOUT         an open context was flushed by the timeout
+14    DISCARD         a late piece of a flushed doorbell was dropped by the discard list
+15    TABLE_FLUSH     open contexts were dropped because a table entry they depend on
+                      was written
+====  ==============  ==================================================================
+
+A beat that passes all checks carries the global queue (queue base + page
+queue) mod 4096. A PASID that is present but not required is ignored.
+
+4 Tables
+========
+
+4.1 Page entry
+--------------
+
+The page table holds 2,048 entries of 32 bits, indexed by the page index, in the
+format given in the following table.
+
+=======  =========  ========================================================
+Bits     Field      Use
+=======  =========  ========================================================
+[0]      valid      the page is a portal page
+[4:1]    perm       perm[0] allows the write, perm[1] allows it with PMR 0,
+                    perm[2] allows it with PMR 1, perm[3] is not checked
+[13:5]   interface  interface number, 0 to 511
+[25:14]  queue      queue number within the interface
+[31:26]  reserved   stored and ignored
+=======  =========  ========================================================
+
+4.2 Interface entry
+-------------------
+
+The interface table holds 512 entries of 64 bits in the format given in the
+following table.
+
+=======  ==============  ===================================
+Bits     Field           Use
+=======  ==============  ===================================
+[0]      enable          the interface accepts doorbells
+[1]      PASID required  a matching PASID prefix is needed
+[21:2]   PASID           PASID of the interface
+[37:22]  requester ID    Requester ID of the interface
+[49:38]  queue base      first global queue of the interface
+[61:50]  queue count     number of queues of the interface
+[63:62]  reserved        stored and ignored
+=======  ==============  ===================================
+
+4.3 Access
+----------
+
+The tables are SRAM, and no reset clears them. Software must write every entry
+that it uses, and a testbench must program every entry that a test uses before
+using it, because the macros start unknown in gate simulation.
+
+An entry is written by setting TBL_INDEX, then TBL_DATA_LO (and TBL_DATA_HI for
+the interface table), and then writing 1 to TBL_CMD. It is read by setting
+TBL_INDEX and writing 2 to TBL_CMD, after which TBL_DATA_LO and TBL_DATA_HI
+hold the entry. The TBL_CMD write completes when the operation is done. While
+it runs, tlp_ready is held low for at least its macro cycles, two for a page
+write and one for an interface write or any read.
+
+5 Doorbells
+===========
+
+5.1 Reassembly
+--------------
+
+Beats that pass the checks are reassembled into 64-byte lines in NUM_CONTEXTS
+contexts. A beat hits when an open (valid and incomplete) context holds its line
+tag. It then ORs its byte-valid mask into the context, and each byte it carries
+replaces any value already held. A beat that misses opens a new context with
+its own bytes, its global queue and its interface. The queue of a beat takes no
+part in matching. A context is complete when all 64 bytes are valid, and a
+complete context no longer matches, so the next beat to that line opens a new
+context.
+
+A doorbell is delivered when its line is complete. Its data is the last value
+written to each byte, and its queue is the global queue of the beat that
+opened its context.
+
+5.2 Timeout
+-----------
+
+A tick occurs every PRESCALE + 1 core cycles. Each open context counts ticks
+from its opening and from each hit, and is expired when its count reaches
+LIMIT. LIMIT 0 disables the timeout. The tick does not advance while an
+eligible complete context waits for a submission slot. Complete contexts never
+expire.
+
+An expired context is flushed only when one of the 4 discard-list entries is
+free, at most one per cycle, and the lowest-numbered expired context first. A
+flush also waits in a cycle in which a beat is dropped by the discard list or a
+table write reaches the merge stage. The other expired contexts stay open and
+can still match. A hit in the cycle of expiry wins, and the count restarts. A
+flushed doorbell is logged as TIMEOUT and never delivered, and the younger
+doorbells of its queue then leave.
+
+From the ports, a context whose pieces are accepted less than
+(LIMIT - 1) × (PRESCALE + 1) core cycles apart never expires, and one that
+receives no piece for LIMIT × (PRESCALE + 1) cycles is expired, counting only
+cycles in which the tick runs. At the reset values these are 14,336 and 15,360
+core cycles, or 13.6 µs and 14.6 µs.
+
+5.3 Discard list
+----------------
+
+A flush moves the line tag and the missing bytes of the doorbell to a discard
+entry. A later beat with that line tag whose enabled bytes all lie in the
+missing bytes is dropped and logged as DISCARD, and its bytes are removed from
+the entry. The entry clears when no missing byte is left. A beat with that line
+tag that enables a byte the flushed doorbell held clears the entry and is
+handled as usual. An entry also clears between one and two tick periods after
+it was made.
+
+5.4 Table writes
+----------------
+
+A table write is ordered with the beats. Beats accepted before it are checked
+against the old entry, and beats accepted after it against the new one. When
+the write reaches the merge stage, every open context whose page (page-table
+write) or interface (interface-table write) equals the written index is
+dropped, and one TABLE_FLUSH record is logged if any was dropped. No discard
+entry is made, and complete contexts leave normally. Pieces that arrive after
+the write are checked against the new entry and, if they pass, open a new
+context, so software must stop the doorbells of a page or interface before it
+rewrites the entry.
+
+6 Submission port
+=================
+
+The submission port is a show-ahead FIFO of 128 slots. While sq_valid is high,
+sq_data and sq_queue show the oldest slot not yet popped. Byte k of the line is
+sq_data[8k+7:8k]. A slot is popped at a rising edge of qe_clk at which sq_valid
+and sq_ready are both high. sq_data and sq_queue are stable while sq_valid is
+high and the slot is not popped, and sq_valid stays high until the pop, except
+through a qe reset or a pointer clear. One slot can be popped on every qe_clk
+cycle.
+
+sq_level is the number of slots written and not popped, as seen on qe_clk, from
+0 to 128. The write pointer reaches it through a synchronizer, so it lags the
+slot writes by 2 to 3 qe_clk cycles.
+
+Doorbells of one global queue are delivered in the order in which the beats
+that opened their contexts were accepted. Across queues the order is free, and
+the block gives the oldest eligible doorbell first. Doorbells dropped by a
+timeout, a table write or a reset are never delivered.
+
+7 Registers
+===========
+
+7.1 Register map
+----------------
+
+The APB registers are listed in the following table. Addresses are byte
+addresses, and data is 32 bits wide. Every register is held in the core domain.
+The reset values are those after a core reset.
+
+=======  ===========  ======  ===========  =================================
+Address  Name         Access  Reset        Content
+=======  ===========  ======  ===========  =================================
+0x000    ID           RO      0x4D50_4401  block identifier
+0x004    CTRL         RW      0x0000_0000  portal and interrupt enables
+0x008    STATUS       RO      live         contexts, slots and pointer clear
+0x010    WIN_LO       RW      0x0000_0000  portal window base, bits 31:23
+0x014    WIN_HI       RW      0x0000_0000  portal window base, bits 63:32
+0x018    TIMEOUT      RW      0x000F_03FF  tick prescaler and expiry limit
+0x020    TBL_INDEX    RW      0x0000_0000  table and entry index
+0x024    TBL_DATA_LO  RW      0x0000_0000  entry bits 31:0
+0x028    TBL_DATA_HI  RW      0x0000_0000  entry bits 63:32
+0x02C    TBL_CMD      WO      reads 0      table command
+0x030    ERR_STATUS   RW      0x0000_0000  records held and overflow count
+0x034    ERR_INFO0    RO      0x0000_0000  head record, reason and line
+0x038    ERR_INFO1    RO      0x0000_0000  head record, requester and queue
+0x03C    ERR_INFO2    RO      0x0000_0000  head record, PASID
+0x040    ERR_POP      WO      reads 0      removes the head record
+=======  ===========  ======  ===========  =================================
+
+A read of any other address, including one not aligned to 4 bytes, returns 0
+with apb_pslverr, and a write to it is ignored with apb_pslverr. A write to a
+read-only register or field is ignored without an error. A write-only register
+reads 0. Bits not listed in section 7.2 read 0 and ignore writes.
+
+7.2 Fields
+----------
+
+The register fields are given in the following table.
+
+===========  =======  =============  ======  ======  ================================================
+Register     Bits     Field          Access  Reset   Meaning
+===========  =======  =============  ======  ======  ================================================
+CTRL         [0]      PORTAL_EN      RW      0       accept doorbells, and when 0 drop every write as
+                                                     PORTAL_OFF
+CTRL         [1]      IRQ_EN         RW      0       drive apb_irq while the error log holds records
+STATUS       [6:0]    CONTEXTS       RO      0       valid contexts, open or complete
+STATUS       [15:8]   SLOTS          RO      live    slots written and not popped, as seen on
+                                                     core_clk, 0 to 128
+STATUS       [16]     PTR_CLEAR      RO      live    pointer clear in progress
+WIN_LO       [31:23]  BASE_LO        RW      0       window base address bits 31:23
+WIN_HI       [31:0]   BASE_HI        RW      0       window base address bits 63:32
+TIMEOUT      [15:0]   PRESCALE       RW      0x03FF  a tick every PRESCALE + 1 core cycles
+TIMEOUT      [19:16]  LIMIT          RW      0xF     ticks from the last piece to expiry, 0 for never
+TBL_INDEX    [11]     TABLE          RW      0       0 for the page table, 1 for the interface table
+TBL_INDEX    [10:0]   INDEX          RW      0       page 0 to 2047, or interface 0 to 511 in bits
+                                                     8:0 with bits 10:9 ignored
+TBL_DATA_LO  [31:0]   DATA_LO        RW      0       entry bits 31:0
+TBL_DATA_HI  [31:0]   DATA_HI        RW      0       entry bits 63:32 of an interface entry, 0 after
+                                                     a page read
+TBL_CMD      [31:0]   CMD            WO              1 writes the entry from TBL_DATA_LO and
+                                                     TBL_DATA_HI, 2 reads it into them, any other
+                                                     value has no effect
+ERR_STATUS   [4:0]    HELD           RO      0       records held, 0 to 16
+ERR_STATUS   [15:8]   OVERFLOW       RO      0       records lost to a full log, saturating at 255
+ERR_STATUS   [31]     CLEAR          WO              writing 1 clears OVERFLOW
+ERR_INFO0    [3:0]    REASON         RO      0       reason code of section 3
+ERR_INFO0    [20:4]   LINE           RO      0       line tag
+ERR_INFO1    [15:0]   REQUESTER      RO      0       Requester ID
+ERR_INFO1    [27:16]  QUEUE          RO      0       global queue
+ERR_INFO1    [31]     IFACE_FLUSH    RO      0       1 for a flush by an interface-table write
+ERR_INFO2    [19:0]   PASID          RO      0       PASID
+ERR_INFO2    [20]     PASID_PRESENT  RO      0       the TLP had a PASID prefix
+ERR_POP      [31:0]   POP            WO              any write removes the head record, and has no
+                                                     effect on an empty log
+===========  =======  =============  ======  ======  ================================================
+
+8 Error log
+===========
+
+The error log is a FIFO of 16 records, read through ERR_INFO0 to ERR_INFO2 and
+removed with ERR_POP. Up to two records enter per cycle, the lookup's first and
+then the reassembly's. A record that finds the log full is lost and counted in
+OVERFLOW, and a clear of OVERFLOW in the cycle of a loss leaves it at 0.
+ERR_INFO0 to ERR_INFO2 read 0 while the log is empty. The contents of a record
+depend on its reason, as given in the following table.
+
+====================  ======================  ====================  ========================  ==========================
+Field                 Codes 1 to 12           TIMEOUT               DISCARD                   TABLE_FLUSH
+====================  ======================  ====================  ========================  ==========================
+LINE                  address[22:6]           line tag of the       line tag of the beat      {page, 6'b0} or {2'b0,
+                                              context                                         interface, 6'b0}
+REQUESTER             Requester ID of the     0                     Requester ID of the beat  0
+                      TLP
+QUEUE                 0                       global queue of the   global queue of the beat  0
+                                              context
+IFACE_FLUSH           0                       0                     0                         1 for an interface-table
+                                                                                              write
+PASID, PASID_PRESENT  from the prefix         0, 0                  from the prefix           0, 0
+====================  ======================  ====================  ========================  ==========================
+
+apb_irq is high while IRQ_EN is 1 and the log holds records. The condition is
+passed through a synchronizer into apb_clk, so apb_irq follows the log a few
+apb_clk cycles late and may stay high for a few cycles after the last pop.
+
+9 APB
+=====
+
+The APB port follows APB3 with apb_pready and apb_pslverr. An access starts with
+a setup cycle (apb_psel high, apb_penable low) and completes at the first edge
+of its access phase at which apb_pready is high. apb_prdata and apb_pslverr are
+valid at that edge. Every access is passed to the core domain through a
+four-phase handshake, so every access has wait states. A register access takes
+about 3 core_clk cycles and 3 apb_clk cycles, and a TBL_CMD write also waits for
+its table operation. The number of wait states is not fixed.
+
+An access ends with apb_pslverr and read data 0 when the core domain is in
+reset as the access starts, as seen through the synchronized core reset
+notice. Such an access has no effect. An access during which the core domain
+enters reset also ends with apb_pslverr and read data 0, and may or may not
+have taken effect. Registers are cleared by the core reset in any case, and a
+table write cut in this way must be written again. apb_pready is low while the
+APB domain is in reset.
+
+10 Latency and throughput
+=========================
+
+10.1 Latency
+------------
+
+The latency of a doorbell is counted from the core_clk edge that accepts the
+beat completing it (edge 0) to the edge that writes its slot (edge 8), without
+contention. The limit is 10 core cycles. The slot write is not seen at a port,
+so the testbench measures port to port, from the accepting edge to the qe_clk
+edge at which sq_valid first shows the doorbell, with the buffer empty, sq_ready
+high and no other traffic. It asserts that this time is at most
+10 × 952 + 5 × 800 = 13,520 ps. The 5 qe_clk cycles cover the two synchronizer
+stages of the write pointer, the pointer register, the slot read and the output
+register. The two spare core cycles cover the phase between the clocks, which
+is below one qe_clk period.
+
+10.2 Throughput
+---------------
+
+The throughput figure is the number of beats accepted per 1000 core cycles over
+a window of at least 10,000 core cycles in which tlp_valid is held high and
+sq_ready is high. The testbench prints it as FIGURE beats_per_kcycle N in its
+sustained workload run, and the goal is at least 1000. During the window the
+workload keeps NUM_CONTEXTS - 7 doorbells open, whole and split, with each
+beat hitting a different context or opening one, and no table operation runs.
+The block accepts one beat per cycle while at least 7 contexts are free, so the
+figure is 1000 under these conditions. The same run gives the activity for
+power.
+
+11 Resets
+=========
+
+11.1 Reset of one domain
+------------------------
+
+Each reset must be held low for at least 4 cycles of its clock with the clock
+running. A reset of one domain alone has the effects given in the following
+table, and the first access after it ends is handled as shown.
+
+================  ======================================  ======================================  ========================================
+Reset             During reset                            After it ends                           First access
+================  ======================================  ======================================  ========================================
+core_rst_n alone  tlp_ready low (and for one cycle        Pipeline, contexts, discard list,       A beat accepted at the first edge with
+                  after). APB accesses end with           error log and configuration registers   tlp_ready high is handled normally under
+                  apb_pslverr.                            are cleared, and the tables keep their  the cleared configuration. An APB access
+                                                          contents. Slots already written are     that starts while the APB side still
+                                                          delivered. Every write is dropped as    sees the core reset notice, a few
+                                                          PORTAL_OFF until PORTAL_EN is set.      apb_clk cycles after the reset ends,
+                                                                                                  ends with apb_pslverr and no effect, and
+                                                                                                  later accesses complete normally.
+qe_rst_n alone    sq_valid low, and no pop.               The output stage is cleared and the     A pop at the first qe_clk edge at which
+                                                          committed read pointer kept, so         sq_valid is high completes normally.
+                                                          delivery restarts at the oldest slot
+                                                          not popped. A slot shown and not
+                                                          popped before the reset is shown
+                                                          again. sq_level reads 0 during the
+                                                          reset and is valid again a few qe_clk
+                                                          cycles after it ends.
+apb_rst_n alone   apb_pready low. Doorbell traffic goes   The APB side and its half of the        An access whose setup cycle is the first
+                  on.                                     handshake are idle. An access cut by    apb_clk cycle after the reset ends
+                                                          the reset may or may not have taken     completes normally, with added wait
+                                                          effect.                                 states while the core side finishes the
+                                                                                                  cut access.
+================  ======================================  ======================================  ========================================
+
+11.2 Power-on and pointer clear
+-------------------------------
+
+At power-on all three resets are asserted together, each for at least 4 cycles
+of its clock with all clocks running. The submission pointers are then cleared
+by the pointer clear, and tlp_ready, sq_valid and apb_pready stay low until
+their domains leave reset.
+
+The pointer clear runs when the core domain sees the qe reset while it is in
+reset itself, as at power-on or when the two resets overlap. While it runs,
+STATUS.PTR_CLEAR is 1, no slot is written and sq_valid is low, and beats that
+are accepted wait in their contexts. Slots not delivered when it starts are
+lost. No slot is ever delivered twice. Resets that overlap briefly may or may
+not start the clear, and in either case the two pointers stay consistent.
+
+12 Requests that meet
+=====================
+
+Where requests meet on one address or resource, the outcome is as given in the
+following table, or the order is stated to be free.
+
+=================================================  ======================================================================
+Requests                                           Outcome
+=================================================  ======================================================================
+Beats to one line                                  The pieces merge into the line's one open context in the order
+                                                   accepted, and a byte carried twice keeps the later value. Back-to-back
+                                                   beats to one line merge.
+Beat to a line whose context is complete           The beat opens a new context. Both doorbells are delivered, in order
+                                                   when they share a queue.
+Whole doorbell to a line with an open context      It completes the open context with all its own bytes. One line is
+                                                   delivered, in the queue of the context.
+Hit and expiry of one context in one cycle         The hit wins, the count restarts, and no flush happens.
+Flush and a beat to the same context in one cycle  The beat sees the context open and hits it, so the hit wins and no
+                                                   flush happens. A beat to the line after a flush is checked against the
+                                                   discard list.
+Expired contexts and a full discard list           Each expired context waits for a free entry, stays open and can still
+                                                   complete.
+Allocation and free in one cycle                   The freed context's column is cleared in both matrices, including its
+                                                   bit in the new context's row.
+Doorbells of one queue                             They are delivered in the order in which the beats that opened their
+                                                   contexts were accepted. An older open doorbell holds back the younger
+                                                   complete ones of its queue until it completes or is dropped.
+Doorbells of different queues                      The order is free. The block gives the oldest eligible first.
+Discard entry and a beat                           A beat inside the missing bytes is dropped as DISCARD. A beat that
+                                                   enables a held byte clears the entry and is handled as usual. A beat
+                                                   at the merge stage in the cycle of the tick that ages the entry out
+                                                   still sees the entry.
+Table write and beats to its entry                 Beats accepted before the write are checked against the old entry, and
+                                                   the open contexts of the page or interface are then dropped. Beats
+                                                   accepted after it are checked against the new entry. The write takes
+                                                   effect while tlp_ready is low during the APB access, so a beat
+                                                   accepted during the access may fall on either side.
+Table read and beats                               The order is free. The read returns the entry held when the macro is
+                                                   read, and traffic is affected only while tlp_ready is held low for it.
+Register write and beats                           For CTRL, WIN_LO, WIN_HI and TIMEOUT, beats accepted before the APB
+                                                   access starts see the old value, and beats accepted after apb_pready
+                                                   rises see the new value. Beats accepted in between may see either.
+Register read and traffic                          STATUS and the error log are sampled at one moment inside the access,
+                                                   which is free.
+Error-log pop and a new record                     Records keep their order. When the log is full, a pop makes room
+                                                   before the records of its own cycle enter. That cycle is not visible
+                                                   at the ports, so a testbench accepts a record kept or counted in
+                                                   OVERFLOW.
+Two records in one cycle                           The lookup's record enters before the reassembly's.
+One slot                                           A slot is written once per pass of the write pointer and popped once.
+                                                   While the buffer is full, ordering waits and complete contexts stay in
+                                                   place.
+Core reset alone and traffic                       Beats in the pipeline and all contexts are lost, and slots already
+                                                   written are delivered. The first beat accepted after it, at the first
+                                                   edge with tlp_ready high, is handled normally and so dropped as
+                                                   PORTAL_OFF (or for a lower code) until PORTAL_EN is set again. The
+                                                   first APB access may end with apb_pslverr while the APB side still
+                                                   sees the reset.
+qe reset alone and traffic                         Nothing is lost. Delivery restarts at the oldest slot not popped, and
+                                                   a slot shown but not popped is shown again. A pop at the first edge
+                                                   with sq_valid high completes normally.
+APB reset alone and traffic                        Traffic is not affected. An access cut by the reset may or may not
+                                                   have taken effect. An access that starts in the first apb_clk cycle
+                                                   after the reset completes normally.
+Core and qe resets that overlap                    The pointer clear runs, or both pointers are kept. Slots may be lost,
+                                                   and none is delivered twice.
+=================================================  ======================================================================
+

@@ -1,0 +1,709 @@
+=================
+mpd Specification
+=================
+
+1 Design
+========
+
+mpd is the MMIO portal decoder of a scalable-IOV NIC. Hosts and guests ring
+doorbells with 64-byte posted writes to 4 KB portal pages, and the root complex
+may split one doorbell into several TLPs with partial byte enables. The block
+takes the TLP stream of the PCIe Gen5 x16 controller, checks every write against
+a page table and an interface table, reassembles split doorbells, keeps the
+doorbells of each queue in arrival order and writes them into a submission
+buffer that the queue engine reads on its own clock. Configuration, the two
+tables and an error log are reached over APB.
+
+The NIC carries one decoder, so the block is built at full size. It is one flat
+level in ASAP7, closed at 1.05 GHz on core_clk with scheduled clock skew, and
+holds 20 SRAM macros and a planned 80,000 cells.
+
+The names in the following table are fixed, because the sign-off limits and the
+constraints use them.
+
+=========================================  ==================================================
+Item                                       Name
+=========================================  ==================================================
+Top module and sign-off level              mpd
+Modes                                      func, shift
+Clocks (constraint name equals port name)  core_clk, qe_clk, apb_clk, scan_clk
+Resets, active low, one per domain         core_rst_n, qe_rst_n, apb_rst_n
+Sizing parameter                           NUM_CONTEXTS, range 16 to 64
+Throughput figure                          testbench line FIGURE beats_per_kcycle N, goal at
+                                           least 1000
+=========================================  ==================================================
+
+The block accepts one 64-byte beat per core cycle, whole or split, while the
+beats hit different contexts. This is 64 B × 1.05 GHz = 67.2 GB/s against the
+64 GB/s of the link. The queue engine can take one slot per qe_clk cycle, which
+is 1.25 G doorbells/s against at most 1.05 G arriving, so the submission buffer
+fills only while the queue engine holds back. A doorbell is written to the
+submission buffer 8 core cycles after the beat that completes it is accepted,
+against a limit of 10.
+
+The ports, registers and the behaviour seen from outside are specified in the
+mpd Interface Specification. Chip-level use is described in the mpd
+Integration Notes.
+
+2 Clocks and modes
+==================
+
+The four clocks are listed in the following table. Setup uncertainty is 3% of
+each period, and hold uncertainty is 8 ps for every clock.
+
+========  ========================================  =========  =========  ===========  ============  =====
+Clock     Source                                    Frequency  Period     Setup        Relation      Mode
+                                                                          uncertainty
+========  ========================================  =========  =========  ===========  ============  =====
+core_clk  chip clock generator, shared with the     1.05 GHz   952 ps     28.6 ps      reference     func
+          controller's application layer
+qe_clk    queue engine                              1.25 GHz   800 ps     24 ps        asynchronous  func
+apb_clk   management fabric                         200 MHz    5,000 ps   150 ps       asynchronous  func
+scan_clk  tester                                    100 MHz    10,000 ps  300 ps       shift only    shift
+========  ========================================  =========  =========  ===========  ============  =====
+
+In mode func, test_mode and scan_en are held at 0 by case analysis. In mode
+shift both are 1. A test clock multiplexer at the root of each functional tree
+(one wrapper instance per domain) then selects scan_clk, so every register
+shifts on scan_clk. No scan chain crosses a clock domain, which keeps shift
+hold inside one tree. The 16 chains are shared out by register count, about 13
+for core_clk, 2 for qe_clk and 1 for apb_clk, and are balanced in length within
+each domain.
+
+Each reset pin is asynchronous and is synchronized in its own domain by a
+two-flop reset synchronizer wrapper, with both assertion and release taken
+through it. The logic uses synchronous active-high resets, because the ASAP7
+scan flops have no asynchronous reset. A reset must therefore be held low for
+at least 4 cycles of its clock with the clock running.
+
+3 Ports
+=======
+
+The ports are grouped by edge, as the following table shows. Each port with its
+width and budget is listed in the mpd Interface Specification, section 1.
+
+=====  ===========================================================  ====  ========
+Edge   Group                                                        Pins  Clock
+=====  ===========================================================  ====  ========
+West   TLP ingress, core_clk, core_rst_n                            679   core_clk
+East   submission port, qe_clk, qe_rst_n                            536   qe_clk
+South  APB, apb_irq, apb_clk, apb_rst_n                             84    apb_clk
+South  scan_clk, scan_en, test_mode, scan_in[15:0], scan_out[15:0]  35    scan_clk
+=====  ===========================================================  ====  ========
+
+Every output comes straight from a flop, and every input except sq_ready goes
+straight into a flop, so a port path holds one register and the wire. The
+budgets count from the mean clock arrival at the registers. Port registers are
+therefore left unscheduled and are kept near the mean arrival of their domain.
+
+The time left inside the block for each port path is the period less the
+external delay and the setup uncertainty, as derived in the following table.
+The 5% OCV derate then applies to what the path holds.
+
+============================  ========  ========  ===========  ========  ====================================
+Path                          Period    External  Uncertainty  Left      Holds
+============================  ========  ========  ===========  ========  ====================================
+TLP inputs to port registers  952 ps    380 ps    28.6 ps      543.4 ps  wire and register setup
+tlp_ready register to pin     952 ps    430 ps    28.6 ps      493.4 ps  clock-to-output delay and wire
+sq_ready to output stage      800 ps    400 ps    24 ps        376 ps    wire, load-enable fan-out,
+                                                                         read-pointer increment and setup
+sq_* registers to pins        800 ps    440 ps    24 ps        336 ps    clock-to-output delay and wire
+APB inputs and outputs        5,000 ps  2,500 ps  150 ps       2,350 ps  wire and one register
+============================  ========  ========  ===========  ========  ====================================
+
+sq_ready is the one unregistered input. Its 376 ps must cover the fan-out to the
+load enables of the two-entry output stage (2 × 524 flops) and the read-pointer
+increment, so the output stage is placed at the east edge beside the pin. A port
+register that arrives late takes its lateness from the margin above, and the
+tlp_ready register is placed no later than the mean arrival of core_clk.
+
+The minimum input delay is 0. A port input register clocked at the mean arrival
+then needs its data path to cover the flop hold time and the 8 ps uncertainty,
+so each of the 723 input registers (676 on the west edge, 47 on the south edge)
+is expected to take about one hold buffer at FF. These buffers are counted in
+the hold budget of section 11.
+
+4 Tables and macros
+===================
+
+All 20 macros are kit SRAM abstracts, each behind a wrapper, and are listed in
+the following table. The areas sum to the 8,333 µm² of macros that the
+floorplan counts.
+
+=====  ======================  ============  ==========  ======================================  ==================
+Group  Macros                  Size (µm)     Area (µm²)  Content                                 Clocks
+=====  ======================  ============  ==========  ======================================  ==================
+PT     2 × fakeram_256x128     16.72 × 84.0  2,808.96    2,048 page entries of 32 bits, four to  core_clk
+                                                         a word
+IT     2 × fakeram_256x64      16.72 × 42.0  1,404.48    512 interface entries of 64 bits        core_clk
+RA     8 × fakeregfile_64x64   8.36 × 28.0   1,872.64    line data, row = context, macro k       wclk and rclk on
+                                                         holds bytes 8k to 8k+7                  core_clk
+SB     8 × fakeregfile_128x64  8.36 × 33.6   2,247.17    128 submission slots, macro k holds     wclk on core_clk,
+                                                         bytes 8k to 8k+7                        rclk on qe_clk
+Total  20                                    8,333.25
+=====  ======================  ============  ==========  ======================================  ==================
+
+Page p is held in PT macro p[10], word p[9:2], lane p[1:0]. Interface i is held
+in IT macro i[8], word i[7:0]. The entry formats are given in the mpd Interface
+Specification, section 4. The single-port macros are written only through the
+table-access port from APB. The PT macro has no write mask, so a page entry
+write is a read-modify-write over two macro cycles. An interface entry fills a
+whole word and is written in one cycle from the two staged data registers. No
+reset clears a macro.
+
+The RA macros hold one row per context, which limits NUM_CONTEXTS to 64. A beat
+is written with its byte enables as the per-bit write mask, so bytes already
+held are kept and bytes the beat carries replace them. The 12-bit queue numbers
+of the 128 slots are held in 1,536 flops beside the SB macros.
+
+The fakeregfile models shipped with the platform have the wrong ports and OR
+their writes. The project therefore writes its own behavioural models of the
+two register files from their LEF pins, with two clocks and a per-bit write
+mask, and the testbench and gate simulation use them. Timing figures that rest
+on these abstracts are estimates.
+
+5 Pipeline
+==========
+
+The core_clk pipeline is shown in the following table. Edges count from the edge
+that accepts a beat at the port.
+
+====  ======  ========================================================================
+Edge  Stage   Work
+====  ======  ========================================================================
+0     port    beat and header enter the port registers
+1     decode  header decode, window check, line and page number, byte-valid mask from
+              the first and last byte enables, lane rotation of the payload, PT
+              address sampled
+2     page    PT word read, 32-bit entry selected, IT address sampled
+3     check   IT entry read, checks, global queue, drop decision and error record
+              registered
+4     merge   context match, allocation, mask merge and full-line detect in one cycle,
+              context state registered
+5     write   RA write sampled, ordering selects one eligible context
+6     read    RA read address sampled
+7     slot    RA data registered towards the SB with its queue number
+8     submit  SB write sampled, write pointer advanced
+====  ======  ========================================================================
+
+The slot write is sampled at edge 8 against a limit of 10 core cycles, which
+leaves two register stages spare for placement. The two dependent SRAM reads of
+the lookup (PT, then IT addressed by the PT entry) each take one cycle. The
+lookup pipeline never stalls, because admission reserves a context for every
+beat in it (section 8).
+
+A table write enters the lookup pipeline as a flush token in a cycle in which
+tlp_ready holds the port idle. The token moves in order with the beats, so
+beats accepted before the write are checked against the old entry and beats
+accepted after it against the new one. At the merge stage the token drops the
+open contexts that depend on the written entry (section 6).
+
+6 Reassembly
+============
+
+6.1 Contexts and the merge loop
+-------------------------------
+
+There are NUM_CONTEXTS contexts, each held in flops as listed in the following
+table. At 48 contexts this is 5,184 flops.
+
+=========  ====  =================================================
+Field      Bits  Use
+=========  ====  =================================================
+valid      1     context in use
+tag        17    line tag, page index and line within the page
+mask       64    byte-valid mask
+queue      12    global queue of the doorbell
+interface  9     interface of the page entry that passed the check
+complete   1     all 64 bytes held
+count      4     timeout count
+Total      108   per context
+=========  ====  =================================================
+
+The merge stage is a closed loop on the context registers and must close in one
+cycle, so that back-to-back beats to one line merge. Each context compares its
+tag with the beat's line tag and computes its own full-line flag as the AND of
+(mask OR byte enables), all in parallel, so no multiplexer lies inside the loop.
+A hit is a valid, incomplete context with the same tag, and at most one exists.
+A hit ORs the byte enables into the mask, restarts the count and sets complete
+when the mask becomes all ones. The beat's queue takes no part in matching.
+
+A miss opens the context offered by a one-hot offer register that was loaded in
+the cycle before. The offer register is reloaded every cycle with the lowest
+free context other than the one it offers now, whether or not the offer was
+taken. Two misses in a row therefore never get the same context, and the miss
+signal stays out of the loop. The credit of section 8 keeps the offered context
+in reserve.
+
+A complete context no longer matches, so a repeated doorbell to the same line
+opens a new context. Only beats that passed the check reach the merge stage.
+
+6.2 Timeout and flush
+---------------------
+
+A shared tick comes from a prescaler, and each open context counts ticks from
+its allocation and from each hit. A context whose count reaches the limit is
+expired. An expired open context is flushed only when a discard-list entry is
+free, at most one per cycle, the lowest-numbered expired context first. A flush
+also waits in a cycle in which the discard list drops a beat or a table flush
+token reaches the merge stage, so the merge stage makes at most one error record
+per cycle. The other expired contexts stay open and can still match until their
+turn. A hit in the cycle of expiry wins over the flush and restarts the count.
+Complete contexts never expire.
+
+The tick does not advance while an eligible complete context waits for a
+submission slot. The block has then stopped ingress itself, and missing pieces
+cannot enter, so neither the context counts nor the discard entries may age.
+
+A flush frees the context and logs TIMEOUT. Its tag and missing-byte mask move
+to a discard entry, so that the late pieces waiting at the port are dropped
+rather than opening a context that the next doorbell to that line would
+complete. Younger doorbells of its queue then leave.
+
+6.3 Discard list
+----------------
+
+The discard list has 4 entries, each with a valid bit, a tag, a missing-byte
+mask and an aged bit. It is checked before the context match. A beat with an
+entry's tag whose bytes all lie in the missing mask is dropped and logged as
+DISCARD, and its bytes are removed from the mask. The entry clears when the
+mask becomes empty. A beat that overlaps bytes the flushed doorbell held clears
+the entry and is handled as usual. An entry is made with aged at 0. At a tick an
+entry with aged at 1 clears and an entry with aged at 0 sets it, so an entry
+lives between one and two tick periods.
+
+6.4 Table flush
+---------------
+
+When the flush token of section 5 reaches the merge stage, it drops every open
+context whose page (for a page-table write) or interface (for an
+interface-table write) equals the written index. One TABLE_FLUSH record is
+logged if any context was dropped, and no discard entry is made. Complete
+contexts are not touched and leave normally. A doorbell that passed the check
+under one entry can therefore never be completed and delivered under another,
+and the stored interface number is what lets the token find the contexts of an
+interface.
+
+Pieces of a doorbell that arrive after the write are checked against the new
+entry and, where they pass, open a new context. Software must therefore stop
+the doorbells of a page or interface before it rewrites the entry.
+
+6.5 Core reset
+--------------
+
+A core reset alone clears the contexts, the discard list and the configuration,
+including the portal enable. Pieces of a doorbell cut by the reset may still be
+waiting in the controller. Every write is dropped as PORTAL_OFF until software
+has stopped the doorbells, let the port drain and set the portal enable again,
+so such a piece cannot open a context that a later doorbell would complete.
+
+7 Ordering
+==========
+
+Ordering uses two NUM_CONTEXTS-square bit matrices, which at 48 contexts hold
+2 × 48² = 4,608 flops. The age matrix marks, for each context, the contexts
+allocated before it. The same-queue matrix marks those of the same global queue,
+and its row is written at allocation by comparing the new queue with every
+valid context. The age of a doorbell is the cycle its context was allocated.
+
+A context is eligible when it is complete and no valid context of its queue is
+older. At most one context leaves per cycle, the oldest eligible one. Freeing a
+context clears its column in both matrices, and in a cycle in which one context
+is allocated and another freed, the clear wins. Doorbells dropped by a timeout
+or a table flush are never delivered, and the younger doorbells of their queue
+then leave.
+
+Ordering selects a context only when the free slots seen on core_clk exceed the
+slot writes already in flight between selection (edge 5) and the slot write
+(edge 8). Complete contexts therefore wait in place while the queue engine is
+slow, and the context credit of section 8 then throttles ingress. The free-slot
+count uses the read pointer after its synchronizer, so it is at most a few
+cycles stale and never counts a slot as free before it is popped.
+
+8 Admission credit
+==================
+
+Admission is by credit on contexts alone. tlp_ready is a register, so a value
+computed before one edge is registered there and governs acceptance at the
+following edge. tlp_ready is set only when the free contexts, less the one on
+offer, exceed the beats in flight between the port and the merge stage,
+counting the beat that may be accepted at the coming edge. It is also held low
+during core reset and the cycle after, and while a table operation holds the
+port.
+
+The reserve of free contexts that full rate needs is derived as follows. At one
+beat per cycle the beats in flight when the credit is computed are the four in
+the port, decode, page and check registers and the one that may be accepted at
+the coming edge, five in all. The beat that the new tlp_ready admits needs one
+more, and the offer register keeps one aside. The credit therefore holds at
+full rate when free - 1 > 5, that is, when at least 7 contexts are free.
+
+While at least 7 contexts are free and no table operation runs, tlp_ready stays
+high and one beat is accepted every cycle, whole or split, hit or miss. Full
+rate holds up to NUM_CONTEXTS - 7 open contexts. The requirement plans 48
+contexts with one beat per cycle while beats hit different contexts, so 48 open
+contexts at full rate need NUM_CONTEXTS ≥ 48 + 7 = 55. The RA rows allow up to
+64.
+
+Every beat is charged a context, although a beat that hits needs none. Whether a
+beat hits is known only at the merge stage, four cycles after admission, and
+the context it would hit can complete or be flushed in between. The credit is
+therefore kept as it is, and the reserve is built into the context count
+instead. The credit also guarantees a free context for every miss, so the
+lookup pipeline never stalls.
+
+9 Submission buffer and crossings
+=================================
+
+9.1 Buffer and pointers
+-----------------------
+
+The core side writes a slot and its 12-bit queue number at edge 8 and advances
+a binary write pointer of 8 bits (7 bits of slot and a wrap bit), which is
+published in Gray code. The qe side reads two slots ahead into a two-entry
+output stage and returns its committed read pointer, advanced on each pop, in
+Gray code. Each published pointer moves by one Gray step per write or pop.
+
+sq_ready is not registered. It drives the load enable of the output stage and
+the read-pointer increment in the same cycle, so one slot can leave on every
+qe_clk cycle and none leaves twice.
+
+sq_level is the write pointer after its synchronizer less the committed read
+pointer, and the slot count in the STATUS register is the write pointer less
+the read pointer after its synchronizer. Both lag the other domain by two to
+three of their own cycles.
+
+9.2 Crossings
+-------------
+
+Every crossing is listed in the following table with its scheme and the reason
+it is safe. Each has a crossing entry with this reason in the sign-off
+configuration and a delay bound in the constraints.
+
+==============  ==========  ==============================  ========================  ============================================
+From            To          Signal                          Scheme                    Reason
+==============  ==========  ==============================  ========================  ============================================
+core_clk        qe_clk      SB write pointer, 8 bits Gray   two-flop synchronizer     moves one Gray step per write, so the qe
+                                                                                      side sees the old or the new value and a
+                                                                                      late value only delays a slot
+qe_clk          core_clk    committed read pointer, 8 bits  two-flop synchronizer     moves one Gray step per pop, and a late
+                            Gray                                                      value counts fewer free slots, which is safe
+core_clk        qe_clk      SB contents and slot queue      qualified by the write    a slot is read only after the pointer that
+                            flops                           pointer                   publishes it has passed the synchronizer,
+                                                                                      and the slot is not written again until its
+                                                                                      pop has returned
+apb_clk         core_clk    access request level, with      two-flop synchronizer on  four-phase handshake, the data is stable
+                            address, write flag and write   the request, data held    before the request rises
+                            data                            while it is high
+core_clk        apb_clk     acknowledge level, with read    two-flop synchronizer on  four-phase handshake, the data is stable
+                            data and error flag             the acknowledge, data     before the acknowledge rises
+                                                            held while it is high
+core_clk        apb_clk     interrupt level (IRQ_EN and     two-flop synchronizer     a level, and a delay of a few cycles is
+                            log not empty)                                            harmless
+core_clk        qe_clk      pointer-clear request level     two-flop synchronizer     four-phase handshake of section 10.2
+qe_clk          core_clk    pointer-clear acknowledge       two-flop synchronizer     four-phase handshake of section 10.2
+                            level
+core_clk        apb_clk     core reset notice level         two-flop synchronizer     ends APB accesses with an error while the
+                                                                                      core domain is in reset
+qe_clk          core_clk    qe reset notice level           two-flop synchronizer     starts the pointer clear only while core
+                                                                                      reset is also asserted
+each reset pin  its own     reset                           two-flop reset            assertion and release are both synchronous
+                domain                                      synchronizer
+==============  ==========  ==============================  ========================  ============================================
+
+scan_clk reaches the functional registers only through the test clock
+multiplexers, whose select (test_mode) is static in each mode, so it forms no
+crossing.
+
+10 Resets
+=========
+
+10.1 Reset of one domain
+------------------------
+
+A reset of one domain alone has the outcomes given in the following table. No
+port accepts a transfer while the logic behind it is in reset. The first
+access after each reset is specified in the mpd Interface Specification,
+section 11.
+
+==========  ============================================  ========================================  ====================================
+Reset       Cleared                                       Kept                                      Ports during reset
+==========  ============================================  ========================================  ====================================
+core alone  pipeline, contexts, discard list, error log,  tables, SB contents and write pointer,    tlp_ready low, APB accesses end with
+            CTRL, WIN_LO, WIN_HI, TIMEOUT, TBL_INDEX,     qe and APB sides                          apb_pslverr
+            TBL_DATA_LO, TBL_DATA_HI
+qe alone    output stage                                  committed read pointer, SB contents,      sq_valid low
+                                                          core side
+APB alone   APB side and its half of the handshake        every register, the error log and         apb_pready low
+                                                          traffic
+==========  ============================================  ========================================  ====================================
+
+The write pointer is kept through a core reset alone, so slots already written
+are still delivered. The committed read pointer is kept through a qe reset
+alone, so delivery restarts at the oldest slot not yet popped, and ordering
+waits while the buffer is full. Each side of the APB handshake returns to idle
+from its own reset, and the core reset notice lets the APB side end an access
+with apb_pslverr while the core domain is in reset.
+
+10.2 Pointer clear
+------------------
+
+The SB pointers are cleared only by a clear decided in the core domain. While
+core reset is asserted and the qe reset notice, after its synchronizer, is also
+asserted, the core side starts a four-phase handshake. The qe side clears its
+read pointers and its output stage when it sees the request, and then
+acknowledges. The core side then clears its write pointer, holds it for a few
+cycles while the qe side ignores the write pointer, drops the request and waits
+for the acknowledge to fall. Once started, the handshake runs to its end
+whatever the resets do.
+
+Until the handshake ends, no slot is written and sq_valid stays low. Slots not
+yet delivered when it runs are lost, and no slot is delivered twice. The
+cleared write pointer jumps by more than one Gray step, which is safe only
+because the qe side ignores it while the request is high and the core side
+holds it until it has passed the synchronizer.
+
+Resets that overlap briefly either start the clear or leave both pointers as
+they are, and either outcome keeps the two sides consistent. At power-on all
+three resets are asserted together, so the clear runs.
+
+11 Scheduled skew and clock trees
+=================================
+
+11.1 Schedule
+-------------
+
+The block uses a committed skew schedule whose first purpose is hold at the
+macros. The macros have 2,712 data and control input pins (276 on PT, 148 on
+IT, 1,136 on RA and 1,152 on SB), each with 50 ps of hold in Liberty. Padding
+every pin with buffers would take a large share of the hold budget, which is 7%
+of the standard-cell area (672 µm² at the 9,600 µm² estimate of section 12).
+The macro clock pins are therefore taken off the register tree before clock
+tree synthesis and hung back at a point that gives each group its scheduled
+early arrival.
+
+An offset is a clock-path delay, so at FF it shrinks to about 0.57 of its SS
+value. The schedule lists each offset at both corners in the following table,
+with the path that gains the time and the stage that gives it. The starting
+values are set from placed timing.
+
+========  ==============  =======  ======  ====================================  ====================================
+Group     Sinks           SS       FF      Gains                                 Gives
+========  ==============  =======  ======  ====================================  ====================================
+PT        PT clk          -100 ps  -57 ps  hold at the PT inputs                 decode registers to PT address
+IT        IT clk          -100 ps  -57 ps  hold at the IT inputs, IT read to     PT entry select to IT address,
+                                           check registers                       table-access registers to IT inputs
+RA write  RA wclk         -100 ps  -57 ps  hold at the RA write inputs           merge registers to RA write inputs
+RA read   RA rclk         -100 ps  -57 ps  RA read to slot register              ordering select to RA read address
+SB write  SB wclk         -100 ps  -57 ps  hold at the SB write inputs           slot register to SB write inputs
+SB read   SB rclk         -100 ps  -57 ps  hold at the read address, SB read to  read-ahead pointer to SB read
+          (qe_clk)                         output stage                          address
+========  ==============  =======  ======  ====================================  ====================================
+
+The PT read to IT address path keeps a full period, because its two ends carry
+the same offset. A path that gives the time has 952 - 100 - 28.6 = 823.4 ps on
+core_clk and 800 - 100 - 24 = 676 ps on qe_clk, and every one of these is a
+short path from a register to a macro. A path that gains has
+952 + 100 - 28.6 = 1,023.4 ps on core_clk and 800 + 100 - 24 = 876 ps on qe_clk
+for an SRAM read and the logic behind it.
+
+Each offset is built to within 20 ps of its listed value at SS and at FF,
+measured as the arrival at the sink less the mean arrival of the domain's
+unscheduled registers at that corner. At SS a tap built within 20 ps of -100 ps
+lies between -80 ps and -120 ps, inside the limit of 120 ps from nominal.
+
+11.2 Hold at the macros
+-----------------------
+
+Hold at a macro input is judged against the register that launches it, not the
+mean. With a macro clock that leads its launching register by L, the launching
+path holds when its clock-to-output and wire delay reach 50 + 8 - L ps. At the
+FF offset of 57 ps and a launching register at the mean arrival, this is 1 ps,
+which any flop meets. With the 20 ps build tolerance against it, L is 37 ps and
+the path needs 21 ps. A launching register that is also early by up to half of
+the 60 ps skew leaves L at 7 ps and a need of 51 ps, which takes hold buffers
+on the few pins concerned. These are counted in the hold budget.
+
+11.3 Trees
+----------
+
+Insertion delay of the unscheduled registers is at most 380 ps on core_clk and
+qe_clk, before offsets, and their skew is at most 60 ps per domain. Port
+registers stay unscheduled and near the mean. Each test clock multiplexer sits
+beside its functional clock pin, the one for qe_clk on the east edge.
+
+An early tap shortens the clock path that a macro shares with the registers, so
+less pessimism is removed and the full 5% OCV applies to the divergent part. If
+a tap leaves the tree at its root, the divergent parts are up to 380 ps and
+280 ps, and the penalty on a register-to-macro path is about
+0.05 × (380 + 280) = 33 ps at SS, which the 823.4 ps above easily covers.
+Pessimism removal is computed at the common node of the two clock paths
+(PDVerse STA Mentor Guide, the question on the transparent-latch two-CRPR
+mechanism). The block has no latches, so only the location of that node
+matters here. Time given to one stage is taken from its neighbour, as with time
+borrowed at a latch (How Time Borrowed at a Latch Reduces the Next Stage's
+Slack, an article in Korean, the section on why the next stage can fail while
+the latch is still open), which is why each row above names both stages.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The core area is the synthesized standard-cell area plus 8,333 µm² of macros,
+divided by the utilization of 0.66, on a rectangle 1.5 times as wide as it is
+tall. The outline is recomputed from the synthesized area. The cell area of
+9,600 µm², estimated from the unit table of section 15, gives a core area of
+(9,600 + 8,333) / 0.66 = 27,171 µm². The width is then the square root of
+1.5 × 27,171, which is 201.9 µm, and the height is 27,171 / 201.9 = 134.6 µm.
+The core is therefore about 202 × 135 µm, a derived estimate. The macros take
+46% of the placed area (8,333 of 17,933 µm²).
+
+12.2 Regions
+------------
+
+Data flows from west to east, and the regions follow it as listed in the
+following table.
+
+========================  ==============================  ================================================================
+Region                    Place                           Content
+========================  ==============================  ================================================================
+Ingress                   west band, 22 µm wide           port registers, decode, lane rotation, beat delay registers
+Lookup                    north-west, three 84 µm         PT, IT, entry select, checks, with the pins facing shared
+                          columns at the north edge       channels
+Contexts                  centre, including under the     context registers, merge loop, age and same-queue matrices,
+                          lookup columns                  ordering
+RA                        centre-east, two columns of     RA write and read registers in the channel
+                          four macros facing one channel
+SB and queue-engine side  east, four columns of two       SB write registers, read pointer, output stage at the east edge
+                          macros
+APB and test              along the south edge            APB registers, handshakes, error log, test clock multiplexers
+========================  ==============================  ================================================================
+
+The macro columns are sized as follows. The lookup columns are PT0, PT1 and the
+two IT macros stacked (2 × 42 = 84 µm), 3 × 16.72 = 50.2 µm wide. The RA
+columns are 4 × 28 = 112 µm tall and 2 × 8.36 = 16.7 µm wide. The SB columns
+hold two macros each (67.2 µm), since four would take 134.4 µm of the 135 µm
+height before halos, and are 4 × 8.36 = 33.4 µm wide. The widths across the
+core then add to 22 + 50.2 + 16.7 + 33.4 + 4 × 10 (channels) = 162.3 µm, which
+leaves about 40 µm of full height for the contexts and ordering.
+
+Reassembly and ordering are 30,000 of the 57,000 estimated cells, about
+30/57 × 9,600 = 5,050 µm². They get 40 × 135 = 5,400 µm² of full height and
+about 50 × 41 = 2,050 µm² under the lookup columns, 7,450 µm² in all, which is
+68% dense. The ingress band is 9,000 cells, about 1,520 µm², or 19 µm wide at
+60% density with average cells. It is drawn at 22 µm because its 2,984 port
+and beat flops are larger than the average cell. Densities are checked at the
+first placement, and the region widths move with them.
+
+12.3 Macros and pins
+--------------------
+
+Macros keep the kit's track orientation (R0, or MY for a pin edge that faces
+east), with their pins facing a channel of about 10 µm that holds the cells
+they talk to. The 512-bit buses cross the macros on M5 to M7, which the macros
+leave free.
+
+The west edge holds 679 pins in 135 µm, one every 0.20 µm or about every fourth
+M4 track. The east edge holds 536 pins, one every 0.25 µm, and the south edge
+119 pins in 202 µm.
+
+13 Power grid and IR drop
+=========================
+
+The grid uses the layers listed in the following table. Signals route on M2 to
+M7, and M1 carries only cell pins.
+
+======  ========================================================
+Layer   Use
+======  ========================================================
+M1, M2  standard-cell rails
+M5      straps over the cells, and over the macros, which take
+        their supply on M4 pins
+M8, M9  mesh, whose M9 straps are the supply pins of the block
+======  ========================================================
+
+Static IR drop is at most 3% per rail, which is 21 mV at the nominal 0.7 V. The
+macro powers that the analysis takes are given in the following table.
+
+====================  =====  ======  =======
+Macros                Count  Each    Total
+====================  =====  ======  =======
+PT, IT (single-port)  4      1.5 mW  6.0 mW
+RA, SB (two-clock)    16     2.0 mW  32.0 mW
+All macros            20             38.0 mW
+====================  =====  ======  =======
+
+The macros draw 38.0 / 0.7 = 54 mA, and the 16 two-clock macros in the
+centre-east and east columns draw 2.9 mA each. The standard-cell power comes
+from the activity of the sustained workload run of the testbench.
+
+14 Threshold voltage
+====================
+
+The cells use the threshold voltages given in the following table.
+
+====================================  ===========================
+Cells                                 Vt
+====================================  ===========================
+flops, clock buffers and clock gates  LVT
+logic                                 LVT, SLVT on critical paths
+hold buffers                          LVT
+====================================  ===========================
+
+SLVT cells are at most 35% of all cells. LVT is unrestricted.
+
+15 Size
+=======
+
+The cell estimate by unit is given in the following table at the planned 48
+contexts. The reassembly estimate grows with NUM_CONTEXTS and the ordering
+estimate with its square, and the columns for 55 and 64 contexts are scaled
+from the first. All figures are derived estimates.
+
+==========  ============================================  ======  ======  ======
+Unit        Main content                                  48      55      64
+==========  ============================================  ======  ======  ======
+Ingress     680 port flops, 4 × 576 beat flops, rotation  9,000   9,000   9,000
+Lookup      selection, checks, table access               4,000   4,000   4,000
+Reassembly  contexts, merge loop, timeouts, discard list  16,000  18,300  21,300
+Ordering    two matrices, selection                       14,000  18,400  24,900
+Submission  slot registers, queue flops, pointers,        9,000   9,000   9,000
+            output stage
+Control     APB, handshakes, error log                    5,000   5,000   5,000
+Total                                                     57,000  63,700  73,200
+==========  ============================================  ======  ======  ======
+
+The same scaling gives about 33,900 cells at 16 contexts, 40% below the figure
+at 48, as the requirement states. Every column stays below the planned 80,000,
+so 64 contexts would come nearest. The first synthesis replaces these figures,
+NUM_CONTEXTS is then set within 16 to 64 to come nearest 80,000 cells, and if
+the design is still off, the planned size is corrected here with the breakdown
+by unit, never padded.
+
+.. note::
+
+   NUM_CONTEXTS is set to 48. At this value full rate holds up to 41 open
+   contexts, and 48 open contexts at full rate would need 55 (section 8).
+
+16 Sign-off
+===========
+
+Sign-off is one level, mpd, flat. The limits of the specification hold the
+periods, uncertainties and port budgets by mode, a cell ceiling of 160,000 (twice
+the planned size), M7 as the top signal layer and M9 as the top supply layer,
+the 3% IR limit, the macro powers and the throughput goal.
+
+The sign-off command checks the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at SS
+and FF with extracted parasitics and 5% OCV, port budgets and skew at port
+registers, slew, capacitance and fanout, placement, routing, antennas, the
+power grid and static IR drop, and DRC and LVS. The project's own scripts cover
+a scan shift simulation through every chain, a short four-state simulation in
+which no control output is unknown after reset, and the targets that the
+command does not measure: utilization, skew, insertion delay, the scheduled
+offsets at SS and FF, hold-buffer area, the SLVT share, scan chains and the
+outline. Flat timing across a hierarchy does not apply, because mpd is a single
+flat level with no hardened partitions.
+
