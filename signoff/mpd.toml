@@ -1,0 +1,164 @@
+include = "signoff/mpd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/mpd_synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpd_shift.sdc"]
+
+# ============================================================================
+# Ports beyond the specification's functional budgets
+# ============================================================================
+
+# In shift mode every data pin belongs to the tester on scan_clk. The pads
+# and test routing of the chip take 4 ns of the 10 ns cycle on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drive and load at every pin, as the integration notes give them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the 16 chains after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled only by the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["qe_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled only by the two-flop reset synchronizer of qe_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled only by the two-flop reset synchronizer of apb_clk"
+
+# Submission buffer pointers and slot queue numbers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_write.wptr_gray"]
+to = ["u_sb.u_read.u_wptr_sync.*"]
+reason = "write pointer in Gray code, one step at a time in every case, resets included"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_read.rptr_gray"]
+to = ["u_sb.u_write.u_rptr_sync.*"]
+reason = "committed read pointer in Gray code, one step at a time in every case, resets included"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sb.u_write.queue_slots"]
+reason = "a slot's queue number is written before the write pointer that covers it moves, and is read only behind the synchronized write pointer"
+
+# Pointer clear handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_write.clear_req"]
+to = ["u_sb.u_read.u_clear_req_sync.*"]
+reason = "pointer clear request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_read.clear_ack"]
+to = ["u_sb.u_write.u_clear_ack_sync.*"]
+reason = "pointer clear acknowledge, a level held until the request falls"
+
+# APB access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_apb.req"]
+to = ["u_ctrl.u_regs.u_req_sync.*"]
+reason = "APB access request, a four-phase level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_apb.req_write", "u_ctrl.u_apb.req_addr", "u_ctrl.u_apb.req_wdata"]
+reason = "access direction, address and write data, stable while the request is high and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_regs.ack"]
+to = ["u_ctrl.u_apb.u_ack_sync.*"]
+reason = "APB access acknowledge, a four-phase level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_regs.ack_rdata", "u_ctrl.u_regs.ack_error"]
+reason = "read data and error flag, stable while the acknowledge is high and taken only behind the synchronized acknowledge"
+
+# Interrupt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_regs.irq_level"]
+to = ["u_ctrl.u_apb.u_irq_sync.*"]
+reason = "error log not empty and enabled, a level that apb_irq follows a few cycles late"
+
+# Reset notices
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.rst"]
+to = ["u_ctrl.u_apb.u_core_rst_sync.*"]
+reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_qe_rst_sync.rst"]
+to = ["u_sb.u_write.u_qe_rst_sync.*"]
+reason = "qe reset notice, a level held for the whole reset, which starts the pointer clear"
