@@ -1,0 +1,68 @@
+# ============================================================================
+# pdn.tcl    power grid from M1 rails to the M9 pins
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $build_dir/2_scan.odb
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The M9 straps are the supply pins of the block.
+define_pdn_grid -name core -voltage_domains Core -pins M9 -starts_with GROUND
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+
+# Default via arrays on V6 and V8 break the cut spacing of the rule deck
+# (45 nm on V6), so the stacks through those layers get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# Macros bring their supply on M4 bars across their full width. M5 straps
+# cross them and climb to the M8 mesh. The grid keeps no halo above and below
+# a macro, so the core straps reach the rails that pass just under it.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains Core \
+    -halo [list $halo_x 0 $halo_x 0] -starts_with GROUND
+
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_macro_offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+
+write_db  $build_dir/3_pdn.odb
+write_def $build_dir/3_pdn.def
