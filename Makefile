@@ -18,6 +18,9 @@ SDC         ?= constraints/mpd_func.sdc
 FLOW_BUILD  := build/flow
 export NETLIST SDC FLOW_BUILD
 
+SKEW_SCHEDULE ?= signoff/skew_schedule.csv
+export SKEW_SCHEDULE
+
 .PHONY: all synth floorplan scan pdn place picture check-floorplan check-floorplan-bad \
         model bench clean FORCE
 
@@ -35,6 +38,8 @@ stamp_inputs.scan      := $(FLOW_BUILD)/floorplan.stamp flow/settings.tcl flow/s
 stamp_inputs.pdn       := $(FLOW_BUILD)/scan.stamp flow/settings.tcl flow/pdn.tcl
 stamp_inputs.place     := $(FLOW_BUILD)/pdn.stamp $(SDC) flow/settings.tcl flow/place.tcl \
                           flow/scan_stitch.tcl
+stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) flow/settings.tcl flow/cts.tcl \
+                          flow/cts_common.tcl $(FLOW_BUILD)/skew_targets.csv
 
 $(FLOW_BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -45,6 +50,14 @@ $(FLOW_BUILD)/floorplan.stamp: $(NETLIST)
 $(FLOW_BUILD)/scan.stamp:      $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/pdn.stamp:       $(FLOW_BUILD)/2_scan.odb
 $(FLOW_BUILD)/place.stamp:     $(FLOW_BUILD)/3_pdn.odb
+$(FLOW_BUILD)/cts.stamp:       $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/skew_targets.csv
+
+# The clock stage reads the groups, sinks and offsets of the skew schedule.
+# The as-built columns that clock-report writes back do not start it again.
+$(FLOW_BUILD)/skew_targets.csv: FORCE
+	@mkdir -p $(@D)
+	@grep -v '^#' $(SKEW_SCHEDULE) | cut -d, -f1-4 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ============================================================================
 # Stages
@@ -71,10 +84,14 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.stamp
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.stamp
 	$(call run_stage,4_place,place.tcl)
 
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call run_stage,5_cts,cts.tcl)
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan:      $(FLOW_BUILD)/2_scan.odb
 pdn:       $(FLOW_BUILD)/3_pdn.odb
 place:     $(FLOW_BUILD)/4_place.odb
+cts:       $(FLOW_BUILD)/5_cts.odb
 
 synth: $(NETLIST)
 
@@ -115,6 +132,48 @@ check-floorplan-bad: $(FLOW_BUILD)/4_place.odb
 	    echo "check-floorplan passed a design with a moved pin"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_BUILD)/bad/check.log
 	@echo "check-floorplan rejects the moved pin"
+
+# ============================================================================
+# Clock targets
+# ============================================================================
+
+.PHONY: cts clock-report clock-report-bad
+
+CLOCK_DB ?= $(FLOW_BUILD)/5_cts.odb
+
+# One session a corner, so that the corners' clock latencies never mix. The
+# report prints one PASS or FAIL line a target and exits non-zero on a miss.
+define run_clock_report
+	CLOCK_CORNER=$(1) CLOCK_DB=$(CLOCK_DB) CLOCK_OFFSETS=$(2) SKEW_SCHEDULE=$(3) \
+	    $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(4) 2>&1
+endef
+
+# Both corners are reported, and their as-built offsets go back into the
+# schedule, before a miss at either fails the target.
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@failed=0; \
+	for corner in ss ff; do \
+	    offsets=$(FLOW_BUILD)/reports/clock_offsets_$$corner.csv; \
+	    log=$(FLOW_BUILD)/logs/clock_report_$$corner.log; \
+	    rm -f $$offsets; \
+	    $(call run_clock_report,$$corner,$$offsets,$(SKEW_SCHEDULE),$$log) || failed=1; \
+	    grep -E "^(PASS|FAIL|INFO)" $$log; \
+	done; \
+	tclsh scripts/clock_schedule.tcl $(SKEW_SCHEDULE) \
+	    $(FLOW_BUILD)/reports/clock_offsets_ss.csv $(FLOW_BUILD)/reports/clock_offsets_ff.csv || failed=1; \
+	exit $$failed
+
+# A copy of the schedule with the RA write offset moved by 40 ps at the slow
+# corner must fail the report.
+clock-report-bad: $(CLOCK_DB)
+	@mkdir -p $(FLOW_BUILD)/bad
+	awk -F, -v OFS=, '$$1 == "RA write" { $$3 = $$3 + 40 } { print }' $(SKEW_SCHEDULE) \
+	    > $(FLOW_BUILD)/bad/skew_schedule_moved.csv
+	@if $(call run_clock_report,ss,$(FLOW_BUILD)/bad/clock_offsets_ss.csv,$(FLOW_BUILD)/bad/skew_schedule_moved.csv,$(FLOW_BUILD)/bad/clock_report.log); then \
+	    echo "clock-report passed a schedule with a moved offset"; exit 1; fi
+	@grep -E "^FAIL" $(FLOW_BUILD)/bad/clock_report.log
+	@echo "clock-report rejects the moved offset"
 
 # ============================================================================
 # Model and bench
