@@ -182,22 +182,153 @@ clock-report-bad: $(CLOCK_DB)
 model:
 	$(MAKE) -C formal
 
+# Kit cells that the RTL instantiates (the test clock multiplexers). The kit
+# ships Verilog for its RVT cells only, so the LVT names are made at run time
+# from those files, outside the repository.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS   := build/sim/kit_cells_lvt.v
+
+$(SIM_CELLS):
+	@mkdir -p $(@D)
+	cat $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
 # Each run of the testbench is one entry of the bench's plusargs in
-# design.json, compiled and run by the simulator with its own log.
+# design.json, compiled and run by the simulator with its own log. A run
+# passes when the simulator exits 0 and its last verdict line is BENCH PASS.
 BENCH_DIR   := build/bench
 design_json  = python3 -c 'import json; d = json.load(open("design.json")); print($(1))'
 
-bench:
+bench: $(SIM_CELLS)
 	@mkdir -p $(BENCH_DIR)
-	@{ ls macros/*.sv; $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
+	@{ ls macros/*.sv; echo $(SIM_CELLS); $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
 	@failed=0; \
 	top=$$($(call design_json,d["bench"]["top"])); \
+	period=$$($(call design_json,d["clocks"][0]["period_ns"])); \
 	while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-	    if $(SIM) $(SIM_FLAGS) -f $(BENCH_DIR)/files.f --top $$top $$args > $(BENCH_DIR)/$$name.log 2>&1; \
-	    then echo "PASS $$args"; else echo "FAIL $$args ($(BENCH_DIR)/$$name.log)"; failed=1; fi; \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    if $(SIM) $(SIM_FLAGS) -f $(BENCH_DIR)/files.f --top $$top $$args +period_ns=$$period > $$log 2>&1 \
+	        && ! grep -q 'BENCH FAIL' $$log \
+	        && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ]; \
+	    then echo "PASS $$args"; else echo "FAIL $$args ($$log)"; failed=1; fi; \
 	done < <($(call design_json,"\n".join(d["bench"]["plusargs"]))); \
 	exit $$failed
+
+# ============================================================================
+# Scan shift and reset checks
+# ============================================================================
+
+include tools/sim_checks.mk
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
+
+SCAN_DIR    := build/scan
+SCAN_DB     ?= $(FLOW_BUILD)/4_place.odb
+XCHECK_DIR  := build/xcheck
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS  := $(addprefix $(KIT_VERILOG)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                 OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+
+# The kit models RVT cells only. LVT and SLVT cells get renamed copies.
+build/%/kit_cells_L.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_MODELS) > $@
+
+build/%/kit_cells_SL.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_MODELS) > $@
+
+# The netlist is written again when the database or the script changes, and
+# SCAN_DB may name any stage from placement on.
+$(SCAN_DIR)/netlist.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR) $(SCAN_DB)"; sha256sum $(SCAN_DB) scripts/write_netlist.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SCAN_DIR)/netlist.stamp: $(SCAN_DB)
+
+$(SCAN_DIR)/mpd_scan.v: $(SCAN_DIR)/netlist.stamp
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/write_netlist.tcl \
+	    > $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/write_netlist.log; exit 1; }
+	@test -s $@
+
+$(SCAN_DIR)/chains.txt: $(SCAN_DIR)/mpd_scan.v scripts/scan_chains.tcl
+	tclsh scripts/scan_chains.tcl $< $@
+
+# $(call scan_files,NETLIST,LIST)
+define scan_files
+	{ ls macros/*.sv; echo $(KIT_MODELS) | tr ' ' '\n'; \
+	  echo $(SCAN_DIR)/kit_cells_L.v $(SCAN_DIR)/kit_cells_SL.v $(1) tests/scan/scan_shift_tb.sv | tr ' ' '\n'; } > $(2)
+endef
+
+scan_inputs := $(SCAN_DIR)/chains.txt $(SCAN_DIR)/kit_cells_L.v $(SCAN_DIR)/kit_cells_SL.v \
+               tests/scan/scan_shift_tb.sv
+
+# Every chain shifts a pattern of its own in shift mode and is compared bit
+# for bit at its scan output, with the length and polarity of chains.txt.
+scan-sim: $(scan_inputs)
+	@$(call scan_files,$(SCAN_DIR)/mpd_scan.v,$(SCAN_DIR)/files.f)
+	@start=$$(date +%s); \
+	$(call sim_gates,$(SCAN_DIR)/files.f,scan_shift_tb,+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/scan_sim.log); \
+	status=$$?; \
+	grep -E "^(scan shift|chain|mismatch|SCAN)" $(SCAN_DIR)/scan_sim.log; \
+	echo "scan-sim took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A copy of the netlist with two scan inputs swapped, which drops one flop
+# from its chain, must fail both the simulation and the chain trace.
+scan-sim-bad: $(scan_inputs)
+	@mkdir -p $(SCAN_DIR)/bad
+	tclsh tests/scan/break_chain.tcl $(SCAN_DIR)/mpd_scan.v $(SCAN_DIR)/bad/mpd_scan.v
+	@$(call scan_files,$(SCAN_DIR)/bad/mpd_scan.v,$(SCAN_DIR)/bad/files.f)
+	@if $(call sim_gates,$(SCAN_DIR)/bad/files.f,scan_shift_tb,+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/bad/scan_sim.log); then \
+	    echo "scan-sim passed a netlist with a broken chain"; exit 1; fi
+	@grep -E "^SCAN FAIL" $(SCAN_DIR)/bad/scan_sim.log || { tail -n 20 $(SCAN_DIR)/bad/scan_sim.log; exit 1; }
+	@grep -E "^mismatch" $(SCAN_DIR)/bad/scan_sim.log | head -n 3
+	@grep -E "^chain" $(SCAN_DIR)/bad/scan_sim.log | grep -v " 0 mismatches"
+	@if tclsh scripts/scan_chains.tcl $(SCAN_DIR)/bad/mpd_scan.v $(SCAN_DIR)/bad/chains.txt > $(SCAN_DIR)/bad/chains.log 2>&1; then \
+	    echo "the chain trace passed a netlist with a broken chain"; exit 1; fi
+	@cat $(SCAN_DIR)/bad/chains.log
+	@echo "scan-sim rejects the broken chain"
+
+# The RTL and the synthesized netlist run from X through a power-on reset
+# and then each reset alone. No control output may be unknown once its
+# domain's reset has acted.
+xcheck_rtl_files = { ls macros/*.sv; echo $(XCHECK_DIR)/kit_cells_L.v; \
+                     echo $(1) tests/xcheck/reset_x_tb.sv | tr ' ' '\n'; } > $(2)
+
+define run_xcheck
+	@start=$$(date +%s); \
+	$(call $(1),$(2),reset_x_tb,,$(3)); \
+	status=$$?; \
+	grep -E "^(reset check|XCHECK)| ns  " $(3); \
+	echo "xcheck on $(4) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+xcheck: $(RTL_FILES) $(SYNTH_NETLIST) $(XCHECK_DIR)/kit_cells_L.v $(XCHECK_DIR)/kit_cells_SL.v \
+        tests/xcheck/reset_x_tb.sv
+	@$(call xcheck_rtl_files,$(RTL_FILES),$(XCHECK_DIR)/rtl_files.f)
+	$(call run_xcheck,sim_rtl,$(XCHECK_DIR)/rtl_files.f,$(XCHECK_DIR)/rtl.log,RTL)
+	@{ ls macros/*.sv; echo $(KIT_MODELS) | tr ' ' '\n'; \
+	   echo $(XCHECK_DIR)/kit_cells_L.v $(XCHECK_DIR)/kit_cells_SL.v $(SYNTH_NETLIST) \
+	        tests/xcheck/reset_x_tb.sv | tr ' ' '\n'; } > $(XCHECK_DIR)/netlist_files.f
+	$(call run_xcheck,sim_gates,$(XCHECK_DIR)/netlist_files.f,$(XCHECK_DIR)/netlist.log,$(SYNTH_NETLIST))
+
+# A copy of the RTL whose error log count has lost its reset must fail.
+xcheck-bad: $(RTL_FILES) $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv \
+            tests/xcheck/errlog_no_reset.patch
+	@rm -rf $(XCHECK_DIR)/bad
+	@mkdir -p $(XCHECK_DIR)/bad
+	cp -r rtl $(XCHECK_DIR)/bad/rtl
+	patch -d $(XCHECK_DIR)/bad -p1 < tests/xcheck/errlog_no_reset.patch
+	@$(call xcheck_rtl_files,$(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)),$(XCHECK_DIR)/bad/rtl_files.f)
+	@if $(call sim_rtl,$(XCHECK_DIR)/bad/rtl_files.f,reset_x_tb,,$(XCHECK_DIR)/bad/rtl.log); then \
+	    echo "xcheck passed RTL with a reset removed"; exit 1; fi
+	@grep -E "^XCHECK FAIL" $(XCHECK_DIR)/bad/rtl.log || { tail -n 20 $(XCHECK_DIR)/bad/rtl.log; exit 1; }
+	@grep -E "unknown:" $(XCHECK_DIR)/bad/rtl.log | head -n 5
+	@echo "xcheck rejects the RTL without the error log reset"
 
 clean:
 	rm -rf $(FLOW_BUILD)

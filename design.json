@@ -76,6 +76,8 @@
     "files": [
       "model/mpd_ref.sv",
       "tb/mpd_tb_pkg.sv",
+      "tb/mpd_tb_if.sv",
+      "tb/mpd_tb_env.sv",
       "tb/mpd_tb.sv"
     ],
     "inc": [],
@@ -93,7 +95,8 @@
       "+test=resets",
       "+test=workload",
       "+test=open_rate"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/mpd_ref.sv",

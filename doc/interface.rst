@@ -90,6 +90,13 @@ are both high. Each beat carries one TLP with its header on tlp_hdr and its
 prefix on tlp_pfx. tlp_ready is a register and may fall while tlp_valid is
 high. The controller then holds the beat until it is accepted.
 
+tlp_ready is high only while every beat between the port and the merge stage,
+and the beat that may be accepted at the coming edge, would still find a free
+context if each of them opened a new one. Under a stream of beats that open
+contexts, every one of the NUM_CONTEXTS contexts can be opened. While at least
+7 contexts are free and no table operation runs, tlp_ready stays high and a
+beat is accepted every cycle, whether it opens a context or hits one.
+
 2.2 Header
 ----------
 
@@ -464,12 +471,11 @@ is below one qe_clk period.
 The throughput figure is the number of beats accepted per 1000 core cycles over
 a window of at least 10,000 core cycles in which tlp_valid is held high and
 sq_ready is high. The testbench prints it as FIGURE beats_per_kcycle N in its
-sustained workload run, and the goal is at least 1000. During the window the
-workload keeps NUM_CONTEXTS - 7 doorbells open, whole and split, with each
-beat hitting a different context or opening one, and no table operation runs.
-The block accepts one beat per cycle while at least 7 contexts are free, so the
-figure is 1000 under these conditions. The same run gives the activity for
-power.
+sustained workload run, and the goal is at least 1000. The workload sends
+whole and split doorbells with no table operation running, and the same run
+gives the activity for power. A second run (open_rate) holds NUM_CONTEXTS - 7
+doorbells open, and also the 48 that the requirements name, and asserts that
+beats which each hit a different open context are accepted one per cycle.
 
 11 Resets
 =========

@@ -676,16 +676,56 @@ Total                                                     57,000  63,700  73,200
 ==========  ============================================  ======  ======  ======
 
 The same scaling gives about 33,900 cells at 16 contexts, 40% below the figure
-at 48, as the requirement states. Every column stays below the planned 80,000,
-so 64 contexts would come nearest. The first synthesis replaces these figures,
-NUM_CONTEXTS is then set within 16 to 64 to come nearest 80,000 cells, and if
-the design is still off, the planned size is corrected here with the breakdown
-by unit, never padded.
+at 48, as the requirement states.
 
-.. note::
+15.1 Synthesized size
+---------------------
 
-   NUM_CONTEXTS is set to 48. At this value full rate holds up to 41 open
-   contexts, and 48 open contexts at full rate would need 55 (section 8).
+The first synthesis replaced these estimates. At the slow corner with LVT and
+SLVT cells, registers kept and their polarity held, it gave the totals in the
+following table for the values of NUM_CONTEXTS that were tried.
+
+============  ========  =========  ==================
+NUM_CONTEXTS  Cells     Registers  Area (µm², macros
+                                   included)
+============  ========  =========  ==================
+48            70,621    16,563     18,329
+56            78,831    18,275     19,500
+57            81,481    18,498     19,745
+58            82,538    18,723     19,887
+60            85,169    19,179     20,258
+64            89,175    20,115     20,867
+============  ========  =========  ==================
+
+NUM_CONTEXTS is set to 56, the value that comes nearest 80,000 cells. At this
+value full rate holds up to 49 open contexts, which covers the 48 of the
+requirements (section 8), and all 56 can be open at lower rates. The estimate
+was low because every scan-ready flip-flop of the kit has an inverted output
+only, so about one cell in five is an inverter that keeps a register's
+polarity, and because the merge loop and the matrices are built as parallel
+logic for one cycle. The breakdown by unit at 56 contexts is given in the
+following table.
+
+==============================  ======  ===========
+Unit                            Cells   Area (µm²)
+==============================  ======  ===========
+Ingress                          4,416      756
+Lookup (with PT and IT macros)   4,418    4,833
+Reassembly (merge loop)         19,354    3,260
+Discard list                     3,479      460
+Timeout                          1,844      240
+Ordering                        12,542    1,912
+RA (8 macros)                      637    1,865
+Submission write side            5,067      742
+Submission read side             6,284      967
+Control                          5,483      855
+Glue and other                  15,307    3,610
+Total                           78,831   19,500
+==============================  ======  ===========
+
+Glue holds the core's own registers and selects that lie outside its
+submodules (context index, queue and slot registers), the submission
+buffer's macros and wrappers, and the top's synchronizers.
 
 16 Sign-off
 ===========
