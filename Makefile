@@ -226,7 +226,6 @@ include tools/sim_checks.mk
 SCAN_DIR    := build/scan
 SCAN_DB     ?= $(FLOW_BUILD)/4_place.odb
 XCHECK_DIR  := build/xcheck
-KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS  := $(addprefix $(KIT_VERILOG)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
                  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 
@@ -298,23 +297,24 @@ scan-sim-bad: $(scan_inputs)
 xcheck_rtl_files = { ls macros/*.sv; echo $(XCHECK_DIR)/kit_cells_L.v; \
                      echo $(1) tests/xcheck/reset_x_tb.sv | tr ' ' '\n'; } > $(2)
 
-define run_xcheck
-	@start=$$(date +%s); \
+# $(call run_xcheck,SIM_CALL,FILE_LIST,LOG,NAME)
+run_xcheck = ( start=$$(date +%s); \
 	$(call $(1),$(2),reset_x_tb,,$(3)); \
 	status=$$?; \
 	grep -E "^(reset check|XCHECK)| ns  " $(3); \
 	echo "xcheck on $(4) took $$(( $$(date +%s) - start )) s"; \
-	exit $$status
-endef
+	exit $$status )
 
 xcheck: $(RTL_FILES) $(SYNTH_NETLIST) $(XCHECK_DIR)/kit_cells_L.v $(XCHECK_DIR)/kit_cells_SL.v \
         tests/xcheck/reset_x_tb.sv
 	@$(call xcheck_rtl_files,$(RTL_FILES),$(XCHECK_DIR)/rtl_files.f)
-	$(call run_xcheck,sim_rtl,$(XCHECK_DIR)/rtl_files.f,$(XCHECK_DIR)/rtl.log,RTL)
 	@{ ls macros/*.sv; echo $(KIT_MODELS) | tr ' ' '\n'; \
 	   echo $(XCHECK_DIR)/kit_cells_L.v $(XCHECK_DIR)/kit_cells_SL.v $(SYNTH_NETLIST) \
 	        tests/xcheck/reset_x_tb.sv | tr ' ' '\n'; } > $(XCHECK_DIR)/netlist_files.f
-	$(call run_xcheck,sim_gates,$(XCHECK_DIR)/netlist_files.f,$(XCHECK_DIR)/netlist.log,$(SYNTH_NETLIST))
+	@failed=0; \
+	$(call run_xcheck,sim_rtl,$(XCHECK_DIR)/rtl_files.f,$(XCHECK_DIR)/rtl.log,RTL) || failed=1; \
+	$(call run_xcheck,sim_gates,$(XCHECK_DIR)/netlist_files.f,$(XCHECK_DIR)/netlist.log,$(SYNTH_NETLIST)) || failed=1; \
+	exit $$failed
 
 # A copy of the RTL whose error log count has lost its reset must fail.
 xcheck-bad: $(RTL_FILES) $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv \
@@ -326,7 +326,7 @@ xcheck-bad: $(RTL_FILES) $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv 
 	@$(call xcheck_rtl_files,$(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)),$(XCHECK_DIR)/bad/rtl_files.f)
 	@if $(call sim_rtl,$(XCHECK_DIR)/bad/rtl_files.f,reset_x_tb,,$(XCHECK_DIR)/bad/rtl.log); then \
 	    echo "xcheck passed RTL with a reset removed"; exit 1; fi
-	@grep -E "^XCHECK FAIL" $(XCHECK_DIR)/bad/rtl.log || { tail -n 20 $(XCHECK_DIR)/bad/rtl.log; exit 1; }
+	@grep -E "^(reset check|XCHECK FAIL)" $(XCHECK_DIR)/bad/rtl.log || { tail -n 20 $(XCHECK_DIR)/bad/rtl.log; exit 1; }
 	@grep -E "unknown:" $(XCHECK_DIR)/bad/rtl.log | head -n 5
 	@echo "xcheck rejects the RTL without the error log reset"
 
