@@ -484,8 +484,12 @@ beats which each hit a different open context are accepted one per cycle.
 ------------------------
 
 Each reset must be held low for at least 4 cycles of its clock with the clock
-running. A reset of one domain alone has the effects given in the following
-table, and the first access after it ends is handled as shown.
+running. The pins are synchronized in their own domains, so a reset takes
+effect two or three clock edges after its pin falls. Until then the port
+behind it still works: a beat accepted by tlp_ready in those edges is lost with
+the pipeline, and a slot popped in them is committed and not shown again. A
+reset of one domain alone has the effects given in the following table, and
+the first access after it ends is handled as shown.
 
 ================  ======================================  ======================================  ========================================
 Reset             During reset                            After it ends                           First access
