@@ -1,0 +1,40 @@
+==========
+mpd Runs
+==========
+
+1 Table of runs
+===============
+
+Every run that decided something is listed in the following table. WNS and
+TNS are the setup slack of core_clk at SS with 5% derates, and hold is the
+worst hold slack of all clocks at FF, as the run's own report gives them. A
+dash marks a figure that the run's stage does not produce. The commit column
+names the commit whose files made the run.
+
+====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
+Run   Subject                          Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC    Area µm²   Commit
+====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
+r01   first synthesis and sizing       synthesis  see record  -         -           -         -      19,500     8377355
+r02   first placement, 48 contexts     placement  +16.7       0         -           0         -      29,952     cece484
+r03   first clock trees, 48 contexts   CTS        +87.4       0         +2.0        -         -      -          88a1c31
+r04   placement at 56 contexts         placement  +96.9       0         -           0         -      31,934     b32dfa1
+r05   mutant check before any mutant   bench      -           -         -           -         -      -          b32dfa1
+====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
+
+Area is the core area of the layout, or the synthesized area with macros for
+a synthesis run. Overflow is the number of global-route edges over capacity
+with no free track; the placement runs estimate it with the global router.
+
+2 Records
+=========
+
+Each record below gives the failing paths or report lines, the diagnosis, the
+fix and the figures before and after.
+
+.. toctree::
+
+   r01_sizing
+   r02_first_placement
+   r03_first_clock_trees
+   r04_placement_56
+   r05_mutant_reader
