@@ -9,6 +9,7 @@ SHELL       := /bin/bash
 
 TOOLS_MK    ?= tools/tools.mk
 include $(TOOLS_MK)
+include tools/equiv.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD    ?= openroad
@@ -21,8 +22,8 @@ export NETLIST SDC FLOW_BUILD
 SKEW_SCHEDULE ?= signoff/skew_schedule.csv
 export SKEW_SCHEDULE
 
-.PHONY: all synth floorplan scan pdn place picture check-floorplan check-floorplan-bad \
-        model bench clean FORCE
+.PHONY: all synth floorplan scan pdn place route eco fill final gds picture check-floorplan \
+        check-floorplan-bad model bench clean FORCE
 
 all: place picture check-floorplan
 
@@ -40,6 +41,14 @@ stamp_inputs.place     := $(FLOW_BUILD)/pdn.stamp $(SDC) flow/settings.tcl flow/
                           flow/scan_stitch.tcl
 stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) flow/settings.tcl flow/cts.tcl \
                           flow/cts_common.tcl $(FLOW_BUILD)/skew_targets.csv
+stamp_inputs.route     := $(FLOW_BUILD)/cts.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+                          flow/route_common.tcl flow/route.tcl
+stamp_inputs.eco       := $(FLOW_BUILD)/route.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+                          flow/route_common.tcl flow/eco.tcl
+stamp_inputs.fill      := $(FLOW_BUILD)/eco.stamp flow/settings.tcl flow/route_common.tcl flow/fill.tcl
+stamp_inputs.final     := $(FLOW_BUILD)/fill.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+                          flow/route_common.tcl flow/final.tcl scripts/slack_report.tcl
+stamp_inputs.gds       := $(FLOW_BUILD)/final.stamp scripts/gds_merge.py
 
 $(FLOW_BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -51,6 +60,11 @@ $(FLOW_BUILD)/scan.stamp:      $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/pdn.stamp:       $(FLOW_BUILD)/2_scan.odb
 $(FLOW_BUILD)/place.stamp:     $(FLOW_BUILD)/3_pdn.odb
 $(FLOW_BUILD)/cts.stamp:       $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/skew_targets.csv
+$(FLOW_BUILD)/route.stamp:     $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/eco.stamp:       $(FLOW_BUILD)/6_route.odb
+$(FLOW_BUILD)/fill.stamp:      $(FLOW_BUILD)/7_eco.odb
+$(FLOW_BUILD)/final.stamp:     $(FLOW_BUILD)/8_fill.odb
+$(FLOW_BUILD)/gds.stamp:       $(FLOW_BUILD)/final.odb
 
 # The clock stage reads the groups, sinks and offsets of the skew schedule.
 # The as-built columns that clock-report writes back do not start it again.
@@ -87,11 +101,66 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.stamp
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call run_stage,5_cts,cts.tcl)
 
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/route.stamp
+	$(call run_stage,6_route,route.tcl)
+
+# The ECO stage repairs what routing left and otherwise passes the routed
+# database through unchanged.
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call run_stage,7_eco,eco.tcl)
+
+$(FLOW_BUILD)/8_fill.odb: $(FLOW_BUILD)/fill.stamp
+	$(call run_stage,8_fill,fill.tcl)
+
+# Slack is reported in one session a corner, so that the corners' clock
+# latencies never mix.
+define run_slack_report
+	@if ! SLACK_CORNER=$(1) $(PNR) $(PNR_FLAGS) scripts/slack_report.tcl \
+	    > $(FLOW_BUILD)/logs/slack_report_$(1).log 2>&1; then \
+	    tail -n 30 $(FLOW_BUILD)/logs/slack_report_$(1).log; exit 1; fi
+endef
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
+	$(call run_stage,final,final.tcl)
+	$(call run_slack_report,ss)
+	$(call run_slack_report,ff)
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan:      $(FLOW_BUILD)/2_scan.odb
 pdn:       $(FLOW_BUILD)/3_pdn.odb
 place:     $(FLOW_BUILD)/4_place.odb
 cts:       $(FLOW_BUILD)/5_cts.odb
+route:     $(FLOW_BUILD)/6_route.odb
+eco:       $(FLOW_BUILD)/7_eco.odb
+fill:      $(FLOW_BUILD)/8_fill.odb
+final:     $(FLOW_BUILD)/final.odb
+gds:       $(FLOW_BUILD)/final.gds
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# KLayout streams the final DEF with the platform's technology file and
+# layer map, read where they lie, and merges the cells' own layouts. The
+# SRAM models ship no layout and stay empty cells.
+PYTHON_EXE      ?= python3
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+MACRO_MASTERS   := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "stage gds"
+	@start=$$(date +%s); \
+	if ! $(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_BUILD)/final.def --top mpd --tech $(GDS_TECH) \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    > $(FLOW_BUILD)/logs/gds.log 2>&1; then tail -n 30 $(FLOW_BUILD)/logs/gds.log; exit 1; fi; \
+	echo "stage gds took $$(( $$(date +%s) - start )) s"
 
 synth: $(NETLIST)
 
@@ -174,6 +243,52 @@ clock-report-bad: $(CLOCK_DB)
 	    echo "clock-report passed a schedule with a moved offset"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_BUILD)/bad/clock_report.log
 	@echo "clock-report rejects the moved offset"
+
+# ============================================================================
+# Flow gate
+# ============================================================================
+
+.PHONY: flow-gate flow-gate-bad
+
+GATE_DIR := build/gate
+
+# The newest stage database is judged, so that a final database left by an
+# earlier run never stands in for a later stage.
+gate_database = $$(ls -t $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/[0-9]_*.odb 2>/dev/null | head -n 1)
+
+# One session a corner. Each prints one PASS or FAIL line an item into its
+# results file, and a FAIL passes only if signoff/pending lists it.
+define run_gate
+	GATE_CORNER=$(1) GATE_DB=$(2) GATE_RESULTS=$(3) SDC=$(4) \
+	    $(PNR) $(PNR_FLAGS) scripts/flow_gate.tcl > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }; \
+	grep -E "^(PASS|FAIL|INFO)" $(5)
+endef
+
+flow-gate:
+	@mkdir -p $(GATE_DIR)
+	@database=$(gate_database); \
+	if [ -z "$$database" ]; then echo "flow-gate: no stage database in $(FLOW_BUILD)"; exit 1; fi; \
+	for corner in ss ff; do \
+	    rm -f $(GATE_DIR)/$$corner.txt; \
+	    $(call run_gate,$$corner,$$database,$(GATE_DIR)/$$corner.txt,$(SDC),$(GATE_DIR)/$$corner.log); \
+	done; \
+	sh scripts/flow_gate_check.sh signoff/pending $(GATE_DIR)/ss.txt $(GATE_DIR)/ff.txt
+
+# A copy of the constraints without apb_clk leaves its registers unconstrained
+# and its later references matching nothing, so the gate must fail.
+flow-gate-bad:
+	@mkdir -p $(GATE_DIR)/bad
+	@grep -v "^create_clock -name apb_clk " $(SDC) > $(GATE_DIR)/bad/no_apb_clk.sdc
+	@if cmp -s $(SDC) $(GATE_DIR)/bad/no_apb_clk.sdc; then echo "flow-gate-bad: $(SDC) has no apb_clk to remove"; exit 1; fi
+	@database=$(gate_database); \
+	if [ -z "$$database" ]; then echo "flow-gate-bad: no stage database in $(FLOW_BUILD)"; exit 1; fi; \
+	rm -f $(GATE_DIR)/bad/ss.txt; \
+	$(call run_gate,ss,$$database,$(GATE_DIR)/bad/ss.txt,$(GATE_DIR)/bad/no_apb_clk.sdc,$(GATE_DIR)/bad/ss.log)
+	@if sh scripts/flow_gate_check.sh signoff/pending $(GATE_DIR)/bad/ss.txt; then \
+	    echo "flow-gate passed constraints without apb_clk"; exit 1; fi
+	@grep -q "^FAIL flow_unconstrained " $(GATE_DIR)/bad/ss.txt || \
+	    { echo "flow-gate-bad: the apb_clk registers were not found unconstrained"; exit 1; }
+	@echo "flow-gate rejects the constraints without apb_clk"
 
 # ============================================================================
 # Model and bench

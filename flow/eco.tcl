@@ -1,0 +1,205 @@
+# ============================================================================
+# eco.tcl    repair of the last violations on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] cts_common.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
+
+read_routed_design {ss ff} $build_dir/6_route.odb
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ============================================================================
+# Violations of the routed design
+# ============================================================================
+
+set drc_report $report_dir/7_eco_drc_before.rpt
+detailed_route -check_only -output_drc $drc_report
+set markers [count_markers $drc_report]
+
+# Signal nets named by the markers. Markers between fixed cells and supply
+# wires alone name none, and no routing change can remove them.
+set marker_nets {}
+set channel [open $drc_report]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marker_nets $name 1
+    }
+}
+close $channel
+
+extract_routed
+lassign [design_slacks] setup hold
+
+set report [open $report_dir/7_eco.rpt w]
+write_slack_table $report "Routed design before the ECO, 5% derates, extracted wires" $slack_checks
+puts $report ""
+puts $report [format "%-24s %10d" "router violations" $markers]
+puts $report [format "%-24s %10d" "signal nets in them" [dict size $marker_nets]]
+
+# A design with nothing to repair passes through unchanged, so that the
+# stage costs nothing and the routed database is the one that goes on.
+if {![dict size $marker_nets] && $setup >= $setup_margin && $hold >= $hold_floor} {
+    puts $report ""
+    puts $report "Nothing to repair: the routed database passes through unchanged."
+    close $report
+    foreach suffix {odb def} {
+        file copy -force $build_dir/6_route.$suffix $build_dir/7_eco.$suffix
+        file mtime $build_dir/7_eco.$suffix [clock seconds]
+    }
+    file copy -force $drc_report $report_dir/7_eco_drc.rpt
+    exit
+}
+
+# ============================================================================
+# Netlist snapshot
+# ============================================================================
+
+# Master and place of every instance, to find what the repairs change.
+proc instance_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The nets of each instance are kept by name too, so that a buffer that the
+# repairs remove still names the nets it joined.
+set before {}
+set before_nets {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+    dict set before_nets [$inst getName] [lmap net [signal_nets $inst] {$net getName}]
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set hold_cell    BUFx2_ASAP7_75t_L
+set hold_inserts 200
+
+global_route -start_incremental
+
+if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+    lassign [design_slacks] setup hold
+}
+
+# Hold repair can leave a few ends (RSZ-0064). Each one left below the floor
+# gets a buffer of its own in front of its pin.
+if {$hold < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_margin
+    set inserted 0
+    foreach end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count $hold_inserts \
+            -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        insert_buffer -buffer_cell $hold_cell -load_pins [list [get_full_name $pin]] \
+            -buffer_name eco_hold -net_name eco_hold
+        incr inserted
+    }
+    puts "eco: $inserted hold buffers inserted by hand"
+}
+
+# ============================================================================
+# Legalization of new and resized cells
+# ============================================================================
+
+# Cells that the repairs left as they were are locked, so that only new and
+# resized cells move, and their own status returns afterwards.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ============================================================================
+# Touched nets
+# ============================================================================
+
+# Nets on any new, resized, moved or removed cell, and the nets of the
+# router's markers, lose their wires and are routed again.
+set touched_names [dict keys $marker_nets]
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+        lappend touched_names {*}[lmap net [signal_nets $inst] {$net getName}]
+    }
+}
+dict for {name nets} $before_nets {
+    if {![dict exists $present $name]} {
+        lappend touched_names {*}$nets
+    }
+}
+
+set touched {}
+foreach name [lsort -unique $touched_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set drc_report $report_dir/7_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set markers [count_markers $drc_report]
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+
+# Written before extraction, which drops the router's patches.
+write_db  $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+
+extract_routed
+
+puts $report ""
+write_slack_table $report "After the ECO, 5% derates, extracted wires" $slack_checks
+puts $report ""
+puts $report [format "%-24s %10d" "router violations" $markers]
+puts $report [format "%-24s %10d" "nets routed again" [dict size $touched]]
+close $report
