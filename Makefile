@@ -445,6 +445,32 @@ xcheck-bad: $(RTL_FILES) $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv 
 	@grep -E "unknown:" $(XCHECK_DIR)/bad/rtl.log | head -n 5
 	@echo "xcheck rejects the RTL without the error log reset"
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The checks of every landing: the function checks of sign-off beside the
+# flow at full size through detailed routing, then the early sign-off run,
+# the flow gate, equivalence, scan shift and the reset check.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Everything is rebuilt from the committed files to GDS, then the whole
+# sign-off run and the project's own checks of the targets that it does not
+# measure. One whole run at a time: it takes about 20 minutes and 36 GB.
+.PHONY: signoff
+signoff:
+	rm -rf build/synth $(FLOW_BUILD)
+	$(MAKE) gds
+	signoff run signoff/mpd.toml
+	$(MAKE) clock-report check-floorplan flow-gate equiv xcheck
+	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb
+
 clean:
 	rm -rf $(FLOW_BUILD)
 

@@ -22,9 +22,9 @@ R1   Four split halves of two doorbells arrive back  high      The offer registe
      overwrites the first doorbell's tag, and the
      first doorbell is never completed.
 R2   A registered sq_ready lets the output register  high      sq_ready is the one unregistered input. It drives   +test=toggle,
-     show a slot again at the edge that pops it, so            the load enable of a two-entry output stage and     +test=workload
+     show a slot again at the edge that pops it, so            the load enables of a three-entry output stage and  +test=workload
      the slot is popped twice. Lowering sq_valid on            the read-pointer increment, and the buffer is read
-     alternate cycles instead halves the drain rate            two slots ahead.
+     alternate cycles instead halves the drain rate            ahead by up to three slots.
      to 625 M slots/s.
 R3   Writing one page entry drives all 128 bits of   high      A page entry write is a read-modify-write over two  +test=table
      a PT word, because the macro has no write                 macro cycles with tlp_ready held low.

@@ -112,7 +112,7 @@ APB inputs and outputs        5,000 ps  2,500 ps  150 ps       2,350 ps  wire an
 ============================  ========  ========  ===========  ========  ====================================
 
 sq_ready is the one unregistered input. Its 376 ps must cover the fan-out to the
-load enables of the two-entry output stage (2 × 524 flops) and the read-pointer
+load enables of the three-entry output stage (3 × 524 flops) and the read-pointer
 increment, so the output stage is placed at the east edge beside the pin. A port
 register that arrives late takes its lateness from the margin above, and the
 tlp_ready register is placed no later than the mean arrival of core_clk.
@@ -360,9 +360,19 @@ lookup pipeline never stalls.
 
 The core side writes a slot and its 12-bit queue number at edge 8 and advances
 a binary write pointer of 8 bits (7 bits of slot and a wrap bit), which is
-published in Gray code. The qe side reads two slots ahead into a two-entry
-output stage and returns its committed read pointer, advanced on each pop, in
-Gray code. Each published pointer moves by one Gray step per write or pop.
+published in Gray code. The qe side reads ahead into a three-entry output
+stage (the head register that drives the port and two more) and returns its
+committed read pointer, advanced on each pop, in Gray code. Each published
+pointer moves by one Gray step per write or pop; the pointer clear (section
+10.2) is the one exception, and it runs while the receiving side ignores that
+pointer.
+
+The plan had a two-entry stage read two slots ahead. A slot read is issued
+from registered state only, so it cannot know whether the head is popped in the
+same cycle, and it must assume that it is not. At full rate one entry is shown
+and one read is in flight in every cycle, so the stage needs a third entry: with
+two, a bench of the unit drained 80 slots in 121 qe_clk cycles (833 M slots/s
+against the 1,050 M doorbells/s that can arrive); with three, 120 in 121.
 
 sq_ready is not registered. It drives the load enable of the output stage and
 the read-pointer increment in the same cycle, so one slot can leave on every
@@ -559,6 +569,15 @@ tall. The outline is recomputed from the synthesized area. The cell area of
 1.5 × 27,171, which is 201.9 µm, and the height is 27,171 / 201.9 = 134.6 µm.
 The core is therefore about 202 × 135 µm, a derived estimate. The macros take
 46% of the placed area (8,333 of 17,933 µm²).
+
+The synthesized netlist at NUM_CONTEXTS = 56 replaced the estimate. Its
+standard cells, with the flops swapped for scan flops, take 12,668 µm², so the
+core needs (12,668 + 8,333) / 0.66 = 31,820 µm². On the site and row grid the
+floorplan stage makes the core 219.024 × 145.800 µm (31,934 µm², aspect 1.502,
+start utilization 65.8%) and, with a margin of 2.16 µm on each side, the die
+223.344 × 150.120 µm (33,528 µm²). The region widths of section 12.2 were set
+for the plan's estimate and are kept; the density of the centre is checked at
+each placement.
 
 12.2 Regions
 ------------

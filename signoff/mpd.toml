@@ -162,3 +162,47 @@ scheme = "synchroniser"
 from = ["u_qe_rst_sync.rst"]
 to = ["u_sb.u_write.u_qe_rst_sync.*"]
 reason = "qe reset notice, a level held for the whole reset, which starts the pointer clear"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The header fields that the block does not use (TC, TD, TH, LN, attributes,
+# AT, Tag and the two low bits of DW3) and the Execute Requested bit and two
+# reserved bits of the PASID prefix are ignored, as the interface
+# specification states. The APB
+# slave starts an access in its setup phase and holds pready low until the
+# core domain answers, which is always later than the access phase begins, so
+# apb_penable carries no information it needs.
+[[allow]]
+what = "unread_input"
+names = [
+    "tlp_hdr[96]",
+    "tlp_hdr[97]",
+    "tlp_hdr[40]",
+    "tlp_hdr[41]",
+    "tlp_hdr[42]",
+    "tlp_hdr[43]",
+    "tlp_hdr[44]",
+    "tlp_hdr[45]",
+    "tlp_hdr[46]",
+    "tlp_hdr[47]",
+    "tlp_hdr[15]",
+    "tlp_hdr[16]",
+    "tlp_hdr[17]",
+    "tlp_hdr[18]",
+    "tlp_hdr[19]",
+    "tlp_hdr[20]",
+    "tlp_hdr[21]",
+    "tlp_hdr[22]",
+    "tlp_hdr[23]",
+    "tlp_hdr[10]",
+    "tlp_hdr[11]",
+    "tlp_hdr[12]",
+    "tlp_hdr[13]",
+    "tlp_pfx[20]",
+    "tlp_pfx[22]",
+    "tlp_pfx[23]",
+    "apb_penable"
+]
+reason = "ignored TLP header and prefix fields, and apb_penable, which the slave does not need"
