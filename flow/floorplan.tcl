@@ -115,15 +115,17 @@ set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # Column x positions from the core origin. Lookup columns stand east of the
 # ingress band, RA and SB columns count back from the east edge, and each pin
-# edge faces a channel. Backs of columns abut.
+# edge faces a channel. Backs of columns stand a small gap apart: the macro
+# widths are not whole sites, so touching backs fall off the site grid, and
+# backs snapped to within a site of each other left metal spacing markers.
 set x_pt0 [snap_up $ingress_width $site_width]
 set x_pt1 [snap_up [expr {$x_pt0 + $pt_width + $channel_width}] $site_width]
-set x_it  [expr {$x_pt1 + $pt_width}]
+set x_it  [snap_up [expr {$x_pt1 + $pt_width + $back_gap}] $site_width]
 set x_sb3 [snap_down [expr {$core_width - $sb_width}] $site_width]
 set x_sb2 [snap_down [expr {$x_sb3 - $channel_width - $sb_width}] $site_width]
-set x_sb1 [expr {$x_sb2 - $sb_width}]
+set x_sb1 [snap_down [expr {$x_sb2 - $back_gap - $sb_width}] $site_width]
 set x_sb0 [snap_down [expr {$x_sb1 - $channel_width - $sb_width}] $site_width]
-set x_ra1 [expr {$x_sb0 - $ra_width}]
+set x_ra1 [snap_down [expr {$x_sb0 - $back_gap - $ra_width}] $site_width]
 set x_ra0 [snap_down [expr {$x_ra1 - $channel_width - $ra_width}] $site_width]
 
 set centre_width [expr {$x_ra0 - ($x_it + $it_width)}]

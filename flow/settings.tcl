@@ -73,6 +73,7 @@ set macro_step_y    2.16
 
 set ingress_width   22.0
 set channel_width   10.0
+set back_gap        0.216
 set halo_x          1.0
 set halo_y          1.08
 
