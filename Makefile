@@ -16,6 +16,7 @@ OPENROAD    ?= openroad
 
 NETLIST     ?= build/synth/mpd_synth.v
 SDC         ?= constraints/mpd_func.sdc
+FLOW_SDC    ?= constraints/mpd_flow.sdc
 FLOW_BUILD  := build/flow
 export NETLIST SDC FLOW_BUILD
 
@@ -39,11 +40,11 @@ stamp_inputs.scan      := $(FLOW_BUILD)/floorplan.stamp flow/settings.tcl flow/s
 stamp_inputs.pdn       := $(FLOW_BUILD)/scan.stamp flow/settings.tcl flow/pdn.tcl
 stamp_inputs.place     := $(FLOW_BUILD)/pdn.stamp $(SDC) flow/settings.tcl flow/place.tcl \
                           flow/scan_stitch.tcl
-stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) flow/settings.tcl flow/cts.tcl \
+stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts.tcl \
                           flow/cts_common.tcl $(FLOW_BUILD)/skew_targets.csv
-stamp_inputs.route     := $(FLOW_BUILD)/cts.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+stamp_inputs.route     := $(FLOW_BUILD)/cts.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts_common.tcl \
                           flow/route_common.tcl flow/route.tcl
-stamp_inputs.eco       := $(FLOW_BUILD)/route.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+stamp_inputs.eco       := $(FLOW_BUILD)/route.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts_common.tcl \
                           flow/route_common.tcl flow/eco.tcl
 stamp_inputs.fill      := $(FLOW_BUILD)/eco.stamp flow/settings.tcl flow/route_common.tcl flow/fill.tcl
 stamp_inputs.final     := $(FLOW_BUILD)/fill.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
@@ -167,6 +168,18 @@ synth: $(NETLIST)
 # ============================================================================
 # Views and checks
 # ============================================================================
+
+# The README's picture is the placed layout, whose cells and macros a routed
+# picture hides under its wires, cut to 16 colours so that the committed file
+# stays small. make doc-picture renews the generated file.
+.PHONY: doc-picture
+doc-picture: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
+	@mkdir -p $(FLOW_BUILD)/doc_picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/4_place.def \
+	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout.png) \
+	    LAYOUT_CONGESTION=$(FLOW_BUILD)/reports/4_place_congestion.rpt \
+	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1
+	pngquant --force --speed 1 --output doc/layout.png 16 $(FLOW_BUILD)/doc_picture/layout.png
 
 picture: $(FLOW_BUILD)/layout.png
 

@@ -7,9 +7,11 @@ source [file join [file dirname [info script]] cts_common.tcl]
 
 # Both corners stay loaded, so that hold repair at the fast corner sees the
 # setup it takes at the slow one. No clock here is generated or divided.
+# The flow constraints leave the test controls free, so that scan_clk
+# reaches every tree beside its functional clock.
 read_corner_libraries {ss ff}
 read_db $build_dir/4_place.odb
-read_sdc $::env(SDC)
+read_sdc $flow_sdc
 set_clock_wires
 
 set_dont_use $dont_use_cells
@@ -440,6 +442,193 @@ foreach row $schedule {
 }
 
 # ============================================================================
+# Shift clock branches
+# ============================================================================
+
+# In shift mode scan_clk enters every tree at the A1 pin of its mux, so the
+# trees, each built for its own clock, meet unbalanced under scan_clk. Each
+# branch gets a driver beside its mux, and the faster trees get delay cells
+# in front of that driver until their registers see scan_clk with those of
+# the slowest tree, at both corners. The delay lies ahead of the mux, so the
+# functional clocks keep the trees and offsets built above.
+set shift_clock       scan_clk
+set shift_driver_cell BUFx4_ASAP7_75t_L
+set shift_delay_limit 40
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    error "[$inst getName] has no output pin"
+}
+
+proc shift_register_means {clock} {
+    global shift_clock
+    set pins [clock_registers $clock]
+    lmap scene {ss ff} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [clock_mid_arrival $pin $shift_clock $scene]}]
+        }
+        expr {$total / [llength $pins]}
+    }
+}
+
+# Every register path of a tree passes its mux output, so the move there
+# since the means were measured keeps them up to date.
+proc shift_mux_arrivals {clock} {
+    global shift_clock shift_mux_pins
+    lmap scene {ss ff} {clock_mid_arrival [dict get $shift_mux_pins $clock] $shift_clock $scene}
+}
+
+proc shift_means {clock} {
+    global shift_base
+    lassign [dict get $shift_base $clock] means then
+    lmap mean $means old $then new [shift_mux_arrivals $clock] {expr {$mean + $new - $old}}
+}
+
+proc shift_miss {clock target} {
+    set worst 0.0
+    foreach now [shift_means $clock] goal $target {
+        set worst [expr {max($worst, abs($now - $goal))}]
+    }
+    return $worst
+}
+
+# The scan_clk pin lies on the south edge, up to the die's width away from
+# a mux. A branch that long gets repeaters at most shift_spacing apart.
+set shift_spacing     80.0
+set shift_stage_cell  BUFx16f_ASAP7_75t_L
+
+proc source_location {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [[$driver getInst] getLocation]
+    }
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    list [$box xMin] [$box yMin]
+}
+
+set shift_mux_pins {}
+set shift_heads    {}
+set shift_cells    {}
+foreach {clock instance} $clock_roots {
+    set mux    [clock_mux $clock $instance]
+    set origin [source_location [[$mux findITerm A1] getNet]]
+    set target [$mux getLocation]
+    set length [um [expr {abs([lindex $target 0] - [lindex $origin 0]) + abs([lindex $target 1] - [lindex $origin 1])}]]
+    set chain [list [get_full_name [insert_buffer -buffer_cell $shift_driver_cell \
+        -load_pins [list "[$mux getName]/A1"] -location [location_of [$mux getName]] \
+        -buffer_name shift_${clock}_driver -net_name shift_${clock}]]]
+    for {set stage 1} {$stage < int(ceil($length / $shift_spacing))} {incr stage} {
+        lappend chain [get_full_name [insert_buffer -buffer_cell $shift_stage_cell \
+            -load_pins [list [lindex $chain end]/A] -buffer_name shift_${clock}_stage -net_name shift_${clock}_stage]]
+    }
+    place_chain [lreverse $chain] $origin $target
+    lappend shift_cells {*}$chain
+    dict set shift_heads $clock [lindex $chain end]
+    dict set shift_mux_pins $clock [output_pin $mux]
+    puts [format "shift branch %-10s %d stages over %.0f um" $clock [llength $chain] $length]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set shift_base {}
+foreach clock [dict keys $shift_heads] {
+    dict set shift_base $clock [list [shift_register_means $clock] [shift_mux_arrivals $clock]]
+    puts [format "shift mean %-10s %7.1f ps at ss %7.1f ps at ff before delay" $clock {*}[shift_means $clock]]
+}
+
+set shift_target {}
+set slowest ""
+foreach clock [dict keys $shift_heads] {
+    set means [shift_means $clock]
+    if {$slowest eq "" || [lindex $means 0] > [lindex $shift_target 0]} {
+        set slowest $clock
+        set shift_target $means
+    }
+}
+
+# The first delay cell gives the step, a chain of the estimated length
+# follows at once, and single cells then go on or come off while the worse
+# corner gains. Each change is legalized before it is measured.
+proc add_shift_delay {clock count} {
+    global shift_heads shift_cells delay_cell
+    set head [dict get $shift_heads $clock]
+    for {set index 0} {$index < $count} {incr index} {
+        set head [get_full_name [insert_buffer -buffer_cell $delay_cell -load_pins [list $head/A] \
+            -location [location_of $head] -buffer_name shift_${clock}_delay -net_name shift_${clock}_delay]]
+        lappend shift_cells $head
+    }
+    dict set shift_heads $clock $head
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+proc remove_shift_delay {clock} {
+    global shift_heads shift_cells
+    set head [dict get $shift_heads $clock]
+    set driven {}
+    foreach iterm [[[[[ord::get_db_block] findInst $head] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend driven [[$iterm getInst] getName]
+        }
+    }
+    remove_buffers [list $head]
+    set shift_cells [lsearch -all -inline -not -exact $shift_cells $head]
+    dict set shift_heads $clock [lindex $driven 0]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+foreach clock [dict keys $shift_heads] {
+    if {$clock eq $slowest} {
+        continue
+    }
+    set start [lindex [shift_means $clock] 0]
+    set miss  [shift_miss $clock $shift_target]
+    add_shift_delay $clock 1
+    set step [expr {[lindex [shift_means $clock] 0] - $start}]
+    set count 1
+    set more [expr {min($shift_delay_limit, int(round(([lindex $shift_target 0] - $start) / $step))) - 1}]
+    if {$more > 0} {
+        add_shift_delay $clock $more
+        incr count $more
+    }
+    set miss [shift_miss $clock $shift_target]
+    foreach direction {-1 1} {
+        while {($direction < 0 && $count > 0) || ($direction > 0 && $count < $shift_delay_limit)} {
+            if {$direction < 0} {
+                remove_shift_delay $clock
+            } else {
+                add_shift_delay $clock 1
+            }
+            set trial [shift_miss $clock $shift_target]
+            if {$trial < $miss} {
+                set miss $trial
+                incr count $direction
+                continue
+            }
+            if {$direction < 0} {
+                add_shift_delay $clock 1
+            } else {
+                remove_shift_delay $clock
+            }
+            break
+        }
+    }
+    puts [format "shift delay %-10s %d cells of %.1f ps at ss, %.1f ps from %s" $clock $count $step $miss $slowest]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock [dict keys $shift_heads] {
+    puts [format "shift mean %-10s %7.1f ps at ss %7.1f ps at ff, %s at %.1f and %.1f" $clock \
+        {*}[shift_means $clock] $slowest {*}$shift_target]
+}
+
+# ============================================================================
 # Clock network
 # ============================================================================
 
@@ -459,7 +648,7 @@ proc clock_network {net} {
     return $cells
 }
 
-set clock_cells {}
+set clock_cells $shift_cells
 dict for {clock net} $root_nets {
     lappend clock_cells [[[$net getFirstOutput] getInst] getName] {*}[clock_network $net]
 }
@@ -473,7 +662,7 @@ puts "clock network: [llength $clock_cells] cells kept"
 # Port budgets count from the mean register arrival, which the constraints
 # find only once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -486,14 +675,28 @@ estimate_parasitics -placement
 set setup_margin 0.0
 set hold_margin  0.0
 
-repair_timing -setup -setup_margin $setup_margin
+# Port buffers stay, since every switching port needs one.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
 
-set before_hold {}
-foreach inst [$block getInsts] {
-    dict set before_hold [$inst getName] 1
+# Hold is repaired first with the test controls held low, as in functional
+# mode, and then with both free, which adds the shift paths between trees.
+# The two passes give the share of hold buffers that shift mode costs.
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
 }
+
+set test_controls [get_ports {scan_en test_mode}]
+set before_hold [instance_names]
+set_case_analysis 0 $test_controls
+repair_timing -hold -hold_margin $hold_margin
+set before_shift_hold [instance_names]
+unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
@@ -518,9 +721,11 @@ proc group_slacks {group delay scene} {
     list [get_property [lindex $worst 0] slack] $total $count
 }
 
-set hold_cells 0
-set hold_area  0.0
-set cell_area  0.0
+set hold_cells  0
+set hold_area   0.0
+set shift_hold_cells 0
+set shift_hold_area  0.0
+set cell_area   0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -531,6 +736,10 @@ foreach inst [$block getInsts] {
     if {![dict exists $before_hold [$inst getName]]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
+    }
+    if {![dict exists $before_shift_hold [$inst getName]]} {
+        incr shift_hold_cells
+        set shift_hold_area [expr {$shift_hold_area + $area}]
     }
 }
 
@@ -554,7 +763,14 @@ foreach group [concat [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
 puts $report ""
 puts $report [format "%-24s %10d cells %10.1f um2 %6.2f %%" "hold repair" $hold_cells $hold_area \
     [expr {100.0 * $hold_area / $cell_area}]]
+puts $report [format "%-24s %10d cells %10.1f um2 %6.2f %%" "of which shift pass" $shift_hold_cells \
+    $shift_hold_area [expr {100.0 * $shift_hold_area / $cell_area}]]
 puts $report [format "%-24s %10d cells" "clock network" [llength $clock_cells]]
+puts $report ""
+puts $report [format "%-12s %10s %10s" "scan_clk" "ss (ps)" "ff (ps)"]
+foreach clock [dict keys $shift_heads] {
+    puts $report [format "%-12s %10.1f %10.1f" $clock {*}[shift_register_means $clock]]
+}
 measure_register_means
 puts $report ""
 puts $report [format "%-12s %10s %10s   %10s %10s" group "ss (ps)" "ff (ps)" "sched ss" "sched ff"]

@@ -2,6 +2,10 @@
 # cts_common.tcl    corner libraries, skew schedule and clock arrivals
 # ============================================================================
 
+# The layout repairs read constraints of their own, which time the
+# functional clocks and scan_clk together.
+set flow_sdc [file normalize [file join [file dirname [info script]] .. constraints mpd_flow.sdc]]
+
 # ============================================================================
 # Corner libraries
 # ============================================================================

@@ -38,6 +38,43 @@ estimate_parasitics -placement
 # the buffer tree that shift needs, and set again as the constraints state.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches meets a buffer first. The functional clock pins
+# lead straight into their test clock muxes and are left as they are.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+proc is_buffer_pin {iterm} {
+    set cell [get_cells [[$iterm getInst] getName]]
+    expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+
+# Ports that buffer_ports leaves out, such as a clock that this mode does
+# not define, get a buffer of their own in front of all their loads.
+set clock_ports [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+set added_port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads] || ([llength $loads] == 1 && [is_buffer_pin [lindex $loads 0]])} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    insert_buffer -buffer_cell $port_buffer_cell \
+        -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+        -buffer_name port_$label -net_name port_$label
+    incr added_port_buffers
+}
+puts "port buffers inserted beside buffer_ports: $added_port_buffers"
+
 repair_design
 set_case_analysis 0 $test_controls
 detailed_placement

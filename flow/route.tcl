@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] cts_common.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 
+# Repairs on the global routes read the flow constraints, which keep the
+# shift paths between trees in view beside the functional ones.
+set ::env(SDC) $flow_sdc
 read_routed_design {ss ff} $build_dir/5_cts.odb
 set block [ord::get_db_block]
 
@@ -92,7 +95,7 @@ lassign [design_slacks] setup hold
 if {$setup < $setup_margin || $hold < $hold_margin} {
     global_route -start_incremental
     if {$setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     }
     if {$hold < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin

@@ -19,6 +19,7 @@ r02   first placement, 48 contexts     placement  +16.7       0         -       
 r03   first clock trees, 48 contexts   CTS        +87.4       0         +2.0        -         -      -          88a1c31
 r04   placement at 56 contexts         placement  +96.9       0         -           0         -      31,934     b32dfa1
 r05   mutant check before any mutant   bench      -           -         -           -         -      -          b32dfa1
+r06   first routing, sign-off slack    route      +63.2       0         -242 shift  0         20     31,934     3ec5384
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 Area is the core area of the layout, or the synthesized area with macros for
@@ -38,3 +39,4 @@ fix and the figures before and after.
    r03_first_clock_trees
    r04_placement_56
    r05_mutant_reader
+   r06_first_route
