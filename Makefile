@@ -481,7 +481,8 @@ signoff:
 	rm -rf build/synth $(FLOW_BUILD)
 	$(MAKE) gds
 	signoff run signoff/mpd.toml
-	$(MAKE) clock-report check-floorplan flow-gate equiv xcheck
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb
+	$(MAKE) check-floorplan flow-gate equiv xcheck
 	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb
 
 clean:

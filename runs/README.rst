@@ -20,6 +20,7 @@ r03   first clock trees, 48 contexts   CTS        +87.4       0         +2.0    
 r04   placement at 56 contexts         placement  +96.9       0         -           0         -      31,934     b32dfa1
 r05   mutant check before any mutant   bench      -           -         -           -         -      -          b32dfa1
 r06   first routing, sign-off slack    route      +63.2       0         -242 shift  0         20     31,934     3ec5384
+r07   port buffers, shift hold         sign-off   +20.0       0         +6.0        0         0      31,934     990a0f5
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 Area is the core area of the layout, or the synthesized area with macros for
@@ -29,14 +30,13 @@ with no free track; the placement runs estimate it with the global router.
 2 Records
 =========
 
-Each record below gives the failing paths or report lines, the diagnosis, the
-fix and the figures before and after.
+The records, one file for each run, give the failing paths or report lines, the
+diagnosis, the fix and the figures before and after.
 
-.. toctree::
-
-   r01_sizing
-   r02_first_placement
-   r03_first_clock_trees
-   r04_placement_56
-   r05_mutant_reader
-   r06_first_route
+- ``r01_sizing.rst``
+- ``r02_first_placement.rst``
+- ``r03_first_clock_trees.rst``
+- ``r04_placement_56.rst``
+- ``r05_mutant_reader.rst``
+- ``r06_first_route.rst``
+- ``r07_shift_and_ports.rst``

@@ -203,7 +203,8 @@ proc report_clocks {} {
     # Hold buffers and threshold voltages
     # ========================================================================
 
-    # Standard cells are all but macros and well taps.
+    # Standard cells are all but macros, well taps and fill, so that the
+    # shares read the same on a routed and filled database as before fill.
     set cell_area 0.0
     set cell_count 0
     set hold_area 0.0
@@ -211,7 +212,7 @@ proc report_clocks {} {
     set slvt_count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
             continue
         }
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
