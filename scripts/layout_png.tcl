@@ -19,14 +19,18 @@ set die        [[ord::get_db_block] getDieArea]
 set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
 set area       [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
+# The viewer skips cells that come out under one pixel high, so the width
+# gives a row of 0.27 um at least a pixel.
+set picture_width [expr {int(ceil([lindex $area 2] / 0.25))}]
+
 # The first image after the design loads can fail while the offscreen window
 # settles, so each image is tried a few times.
 proc save_picture {path} {
-    global area
+    global area picture_width
     file delete $path
     for {set attempt 0} {$attempt < 10} {incr attempt} {
         gui::fit
-        catch {save_image -area $area -width 800 $path}
+        catch {save_image -area $area -width $picture_width $path}
         if {[file exists $path]} {
             return
         }
