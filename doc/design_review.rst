@@ -99,5 +99,17 @@ R16  44 split doorbells are open among 48 contexts,  high      No change to the 
      is still charged a context, so only about                 contexts, so the 48 open contexts at full rate
      three beats enter in five cycles, and none                need NUM_CONTEXTS of at least 55, and throughput
      enters at 47 open.                                        is measured with NUM_CONTEXTS - 7 contexts open.
+R17  Every context is open, more doorbells expire    high      Open. The model of the messages keeps the case      make -C formal open
+     than there are discard entries, and a whole               (formal, open case); freezing the list's aging
+     doorbell waits at the port ahead of their late            while a beat is held never drains, and one entry
+     halves. Two ticks age out an entry while its              for each context still lets the piece through.
+     half still waits, and the half opens a context            No bench run covers it yet.
+     that the next doorbell to the line completes.
+R18  A discard entry outlives a table write of its   medium    Open in the RTL. The models settle that a table     make -C formal old
+     page, so the new owner's doorbell to that line            token also clears the discard entries of the        (token_keeps_entry)
+     is dropped as a late piece.                               written page or interface; the RTL does not yet.
 ===  ==============================================  ========  ==================================================  ==========================
+
+R16 is closed with NUM_CONTEXTS at 56, which keeps 49 contexts open at full
+rate. R17 and R18 were found by the protocol models after the review.
 

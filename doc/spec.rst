@@ -297,6 +297,27 @@ waiting in the controller. Every write is dropped as PORTAL_OFF until software
 has stopped the doorbells, let the port drain and set the portal enable again,
 so such a piece cannot open a context that a later doorbell would complete.
 
+6.6 Conditions of use and model findings
+-----------------------------------------
+
+The protocol models (Protocol model checks, sections 4 and 5)
+rest on conditions that software and the controller must meet. A doorbell is
+one whole 64-byte write, sent whole or in pieces. Pieces to one line arrive in
+the order they were written. The second piece of a split doorbell arrives
+within one tick period of the first unless tlp_ready holds it. The tick period
+(PRESCALE + 1) is far longer than the pipeline. Software writes a page or
+interface entry that admits a requester only when no doorbell of that
+requester to that page is in flight.
+
+Under these conditions the models confirm the rules of sections 6 and 7 at
+3 and 4 contexts. They also find two cases that the rules do not cover. With
+every context open and more doorbells expiring than there are discard
+entries, a late half can open a context after its entry has aged out
+(design review R17). A discard entry outlives a table write of its page, so
+the new owner's doorbell to that line is dropped; the models settle that the
+table token must also clear the discard entries of the written page or
+interface, which the RTL does not do yet (R18).
+
 7 Ordering
 ==========
 

@@ -21,10 +21,12 @@ r04   placement at 56 contexts         placement  +96.9       0         -       
 r05   mutant check before any mutant   bench      -           -         -           -         -      -          b32dfa1
 r06   first routing, sign-off slack    route      +63.2       0         -242 shift  0         20     31,934     3ec5384
 r07   port buffers, shift hold         sign-off   +20.0       0         +6.0        0         0      31,934     990a0f5
+r08   first whole sign-off run         sign-off   +20.0       0         +6.0        0         676    31,934     990a0f5
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 Area is the core area of the layout, or the synthesized area with macros for
-a synthesis run. Overflow is the number of global-route edges over capacity
+a synthesis run. DRC is the router's marker count, and for r08 the count of
+the sign-off deck's markers in rules that stock blocks do not break. Overflow is the number of global-route edges over capacity
 with no free track; the placement runs estimate it with the global router.
 
 2 Records
@@ -40,3 +42,4 @@ diagnosis, the fix and the figures before and after.
 - ``r05_mutant_reader.rst``
 - ``r06_first_route.rst``
 - ``r07_shift_and_ports.rst``
+- ``r08_first_signoff.rst``

@@ -154,13 +154,13 @@ reason = "error log not empty and enabled, a level that apb_irq follows a few cy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_rst_sync.rst"]
-to = ["u_ctrl.u_apb.u_core_rst_sync.*"]
+to = ["u_ctrl.u_apb.u_core_notice_sync.*"]
 reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_qe_rst_sync.rst"]
-to = ["u_sb.u_write.u_qe_rst_sync.*"]
+to = ["u_sb.u_write.u_qe_notice_sync.*"]
 reason = "qe reset notice, a level held for the whole reset, which starts the pointer clear"
 
 # ============================================================================
