@@ -49,7 +49,8 @@ The crossing failures read::
 The reset-notice synchronizers had been renamed from u_*_rst_sync to
 u_*_notice_sync in the RTL, so that a pattern could not also match the top's
 reset synchronizers, and the configuration kept the old names. The entries
-now name the new instances.
+now name the new instances, and a run of the crossings check alone on the
+same layout then passed 17 of 17 items.
 
 The DRC failures read::
 
