@@ -27,7 +27,7 @@ qe_clk      +81.3      0
 apb_clk     +2235.0    0
 ==========  =========  =========
 
-Both functional clocks are within the milestone bound (core_clk no worse than
+Both functional clocks are within the bound set for placement (core_clk no worse than
 -48 ps, qe_clk no worse than -40 ps), so no RTL change was made for timing.
 The global router's estimate put 722 horizontal gcell edges over their adjusted
 capacity with free tracks left, and one vertical. The scan stitch gave 13
