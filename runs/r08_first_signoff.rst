@@ -6,7 +6,11 @@ The whole sign-off command ran once on the routed layout of run r07 (the flow
 of commit 990a0f5; its final DEF is byte-identical to the one that a fresh
 clone of that commit builds), with the configuration of commit 990a0f5.
 It took 36 GB at most and about 41 minutes up to the last check reported
-below.
+below. The remaining checks (clocks, sdc, constrained, exceptions, goals,
+faults, record, levels) had not reported 85 minutes after the start, when the
+session's time was short, so this run gives no verdict for them; two of its
+timing audits were still running, one thread each. The early run on the
+placed layout passed sdc, constrained and exceptions.
 
 The verdicts of the checks are given in the following table.
 
