@@ -5,12 +5,25 @@ r08 First whole sign-off run
 The whole sign-off command ran once on the routed layout of run r07 (the flow
 of commit 990a0f5; its final DEF is byte-identical to the one that a fresh
 clone of that commit builds), with the configuration of commit 990a0f5.
-It took 36 GB at most and about 41 minutes up to the last check reported
-below. The remaining checks (clocks, sdc, constrained, exceptions, goals,
-faults, record, levels) had not reported 85 minutes after the start, when the
-session's time was short, so this run gives no verdict for them; two of its
-timing audits were still running, one thread each. The early run on the
-placed layout passed sdc, constrained and exceptions.
+It took 36 GB at most and 83 minutes in all. Its verdict was SIGNOFF FAIL:
+22 checks passed, and crossings, drc, clocks, sdc, constrained, exceptions
+and record failed. The run's figures include 194.76 mW of power at the
+workload's activity, a die of 33,528 µm², 13,863 µm² of cells and
+777,640 µm of signal wire.
+
+Four of the failures have one cause: the timing audit of mode func at SS,
+one thread, had not finished after 60 minutes, and its last lines were the
+warning that no common period was found between core_clk and apb_clk::
+
+  ERROR sdc          0 of 1 items passed, 4981 s
+        error run: openroad had not finished after 60 minutes (patience = 3
+        triples every time-out); see timing/func/SS/audit.log
+
+clocks, constrained and exceptions failed with the same line. The early run on
+the placed layout passes sdc, constrained and exceptions; the project's clock
+report passes every clock target on the routed layout. The cause of the slow
+audit is not found yet. record failed because runs/signoff.csv has no row
+yet; it is written by a whole run with --record.
 
 The verdicts of the checks are given in the following table.
 
@@ -40,6 +53,12 @@ power        PASS     6 of 6
 drc          FAIL     3 of 5: M6.W.2 (592 markers), V7.M7.EN.1 (84 markers)
 ir           PASS     2 of 2, static, VDD and VSS fed over their M9 pin shapes
 routing      PASS     6 of 6
+clocks       ERROR    audit time-out
+sdc          ERROR    audit time-out
+constrained  ERROR    audit time-out
+exceptions   ERROR    audit time-out
+goals        PASS     1 of 1 (1000 beats per kcycle)
+record       ERROR    runs/signoff.csv has no row yet
 ===========  =======  ============================================================
 
 The crossing failures read::
