@@ -105,9 +105,9 @@ R17  Every context is open, more doorbells expire    high      Open. The model o
      halves. Two ticks age out an entry while its              for each context still lets the piece through.
      half still waits, and the half opens a context            No bench run covers it yet.
      that the next doorbell to the line completes.
-R18  A discard entry outlives a table write of its   medium    Open in the RTL. The models settle that a table     make -C formal old
-     page, so the new owner's doorbell to that line            token also clears the discard entries of the        (token_keeps_entry)
-     is dropped as a late piece.                               written page or interface; the RTL does not yet.
+R18  A discard entry outlives a table write of its   medium    Fixed. The table token also clears the discard      make -C formal old
+     page, so the new owner's doorbell to that line            entries of the written page or interface, as the    (token_keeps_entry),
+     is dropped as a late piece.                               models settle; entries store the interface.         +test=flush
 ===  ==============================================  ========  ==================================================  ==========================
 
 R16 is closed with NUM_CONTEXTS at 56, which keeps 49 contexts open at full

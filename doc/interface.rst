@@ -298,8 +298,9 @@ A table write is ordered with the beats. Beats accepted before it are checked
 against the old entry, and beats accepted after it against the new one. When
 the write reaches the merge stage, every open context whose page (page-table
 write) or interface (interface-table write) equals the written index is
-dropped, and one TABLE_FLUSH record is logged if any was dropped. No discard
-entry is made, and complete contexts leave normally. Pieces that arrive after
+dropped, every discard entry of that page or interface is cleared, and one
+TABLE_FLUSH record is logged if any context was dropped. No discard entry is
+made, and complete contexts leave normally. Pieces that arrive after
 the write are checked against the new entry and, if they pass, open a new
 context, so software must stop the doorbells of a page or interface before it
 rewrites the entry.
@@ -565,8 +566,9 @@ Discard entry and a beat                           A beat inside the missing byt
                                                    at the merge stage in the cycle of the tick that ages the entry out
                                                    still sees the entry.
 Table write and beats to its entry                 Beats accepted before the write are checked against the old entry, and
-                                                   the open contexts of the page or interface are then dropped. Beats
-                                                   accepted after it are checked against the new entry. The write takes
+                                                   the open contexts and discard entries of the page or interface are
+                                                   then dropped. Beats accepted after it are checked against the new
+                                                   entry. The write takes
                                                    effect while tlp_ready is low during the APB access, so a beat
                                                    accepted during the access may fall on either side.
 Table read and beats                               The order is free. The read returns the entry held when the macro is

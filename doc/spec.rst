@@ -277,8 +277,10 @@ lives between one and two tick periods.
 
 When the flush token of section 5 reaches the merge stage, it drops every open
 context whose page (for a page-table write) or interface (for an
-interface-table write) equals the written index. One TABLE_FLUSH record is
-logged if any context was dropped, and no discard entry is made. Complete
+interface-table write) equals the written index, and clears every discard
+entry of that page or interface, which therefore also stores the interface
+number. One TABLE_FLUSH record is logged if any context was dropped, and no
+discard entry is made. Complete
 contexts are not touched and leave normally. A doorbell that passed the check
 under one entry can therefore never be completed and delivered under another,
 and the stored interface number is what lets the token find the contexts of an
@@ -313,10 +315,10 @@ Under these conditions the models confirm the rules of sections 6 and 7 at
 3 and 4 contexts. They also find two cases that the rules do not cover. With
 every context open and more doorbells expiring than there are discard
 entries, a late half can open a context after its entry has aged out
-(design review R17). A discard entry outlives a table write of its page, so
-the new owner's doorbell to that line is dropped; the models settle that the
-table token must also clear the discard entries of the written page or
-interface, which the RTL does not do yet (R18).
+(design review R17). A discard entry outlived a table write of its page, so
+that the new owner's first piece to that line was dropped; the models settle
+that the table token must also clear the discard entries of the written page
+or interface, as section 6.4 now states (R18).
 
 7 Ordering
 ==========
