@@ -24,7 +24,7 @@ SKEW_SCHEDULE ?= signoff/skew_schedule.csv
 export SKEW_SCHEDULE
 
 .PHONY: all synth floorplan scan pdn place route eco fill final gds picture check-floorplan \
-        check-floorplan-bad model bench clean FORCE
+        check-floorplan-bad model bench bench-open clean FORCE
 
 all: place picture check-floorplan
 
@@ -341,6 +341,28 @@ bench: $(SIM_CELLS)
 	        && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ]; \
 	    then echo "PASS $$args"; else echo "FAIL $$args ($$log)"; failed=1; fi; \
 	done < <($(call design_json,"\n".join(d["bench"]["plusargs"]))); \
+	exit $$failed
+
+# Runs that stand for open cases of the design. Each must still fail with the
+# finding named beside it, so that a run that starts to pass, or fails for
+# another reason, stops this target until the case is closed and the run
+# moves to the bench list of design.json.
+OPEN_RUNS := +test=late_splice:BENCH.FAIL:.[0-9]+.spliced.lines
+
+bench-open: $(SIM_CELLS)
+	@mkdir -p $(BENCH_DIR)
+	@{ ls macros/*.sv; echo $(SIM_CELLS); $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
+	@failed=0; \
+	top=$$($(call design_json,d["bench"]["top"])); \
+	period=$$($(call design_json,d["clocks"][0]["period_ns"])); \
+	for entry in $(OPEN_RUNS); do \
+	    args=$${entry%%:*}; finding=$${entry#*:}; \
+	    log=$(BENCH_DIR)/open_$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
+	    $(SIM) $(SIM_FLAGS) -f $(BENCH_DIR)/files.f --top $$top $$args +period_ns=$$period > $$log 2>&1; \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 | grep -cE "^$$finding")" = 1 ]; \
+	    then echo "MISS $$args, as listed: $$(grep -E '^BENCH FAIL' $$log | tail -n 1)"; \
+	    else echo "FAIL $$args no longer shows its finding ($$log)"; failed=1; fi; \
+	done; \
 	exit $$failed
 
 # ============================================================================
