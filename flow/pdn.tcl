@@ -26,14 +26,21 @@ define_pdn_grid -name core -voltage_domains Core -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 
-# Default via arrays on V6 and V8 break the cut spacing of the rule deck
-# (45 nm on V6), so the stacks through those layers get a wider cut pitch.
+# Every layer from M5 up carries straps of a width from the layer's width
+# table, so no via stack leaves a landing pad wider than the layer allows
+# (a direct M5 to M8 stack left 1.6 um pads on M6 and M7). Default via
+# arrays on V6 and V8 break the cut spacing of the rule deck (45 nm on V6),
+# so those connections get a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # ============================================================================
@@ -41,14 +48,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ============================================================================
 
 # Macros bring their supply on M4 bars across their full width. M5 straps
-# cross them and climb to the M8 mesh. The grid keeps no halo above and below
+# cross them and join the core grid's M6 straps above. The grid keeps no halo above and below
 # a macro, so the core straps reach the rails that pass just under it.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains Core \
     -halo [list $halo_x 0 $halo_x 0] -starts_with GROUND
 
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -110,6 +110,12 @@ set m5_width        0.12
 set m5_pitch        2.16
 set m5_offset       1.08
 set m5_macro_offset 0.54
+set m6_width        0.288
+set m6_pitch        10.8
+set m6_offset       2.7
+set m7_width        0.544
+set m7_pitch        10.8
+set m7_offset       2.7
 set m8_width        1.6
 set m8_pitch        10.8
 set m8_offset       2.7
@@ -117,7 +123,7 @@ set m9_width        1.6
 set m9_pitch        10.8
 set m9_offset       2.7
 
-set cut_pitch_m5_m8 0.078
+set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
 # ============================================================================
