@@ -18,6 +18,7 @@ foreach {layers adjustment} $routing_adjustments {
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+
 # ============================================================================
 # Violations of the routed design
 # ============================================================================
@@ -40,16 +41,18 @@ close $channel
 
 extract_routed
 lassign [design_slacks] setup hold
+set limit_misses [limit_violations]
 
 set report [open $report_dir/7_eco.rpt w]
 write_slack_table $report "Routed design before the ECO, 5% derates, extracted wires" $slack_checks
 puts $report ""
 puts $report [format "%-24s %10d" "router violations" $markers]
 puts $report [format "%-24s %10d" "signal nets in them" [dict size $marker_nets]]
+puts $report [format "%-24s %10d" "slew and load misses" $limit_misses]
 
 # A design with nothing to repair passes through unchanged, so that the
 # stage costs nothing and the routed database is the one that goes on.
-if {![dict size $marker_nets] && $setup >= $setup_margin && $hold >= $hold_floor} {
+if {![dict size $marker_nets] && !$limit_misses && $setup >= $setup_margin && $hold >= $hold_floor} {
     puts $report ""
     puts $report "Nothing to repair: the routed database passes through unchanged."
     close $report
@@ -98,6 +101,13 @@ set hold_cell    BUFx2_ASAP7_75t_L
 set hold_inserts 200
 
 global_route -start_incremental
+
+# Long routed wires can leave a driver over the Liberty slew limit, which the
+# placement's estimate did not show.
+if {$limit_misses} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    lassign [design_slacks] setup hold
+}
 
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
@@ -201,5 +211,6 @@ puts $report ""
 write_slack_table $report "After the ECO, 5% derates, extracted wires" $slack_checks
 puts $report ""
 puts $report [format "%-24s %10d" "router violations" $markers]
+puts $report [format "%-24s %10d" "slew and load misses" [limit_violations]]
 puts $report [format "%-24s %10d" "nets routed again" [dict size $touched]]
 close $report

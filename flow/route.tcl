@@ -80,10 +80,13 @@ global_route -congestion_report_file $report_dir/6_route_congestion.rpt
 set overflow_edges [count_markers $report_dir/6_route_congestion.rpt]
 estimate_parasitics -global_routing
 
+set limit_misses [limit_violations]
+
 set report [open $report_dir/6_route.rpt w]
 write_slack_table $report "Global route, 5% derates, estimated wires" $slack_checks
 puts $report ""
 puts $report [format "%-36s %8d" "gcell edges over adjusted capacity" $overflow_edges]
+puts $report [format "%-36s %8d" "slew and load misses" $limit_misses]
 
 # ============================================================================
 # Timing repair on global routes
@@ -92,8 +95,15 @@ puts $report [format "%-36s %8d" "gcell edges over adjusted capacity" $overflow_
 # Hold repair runs only on a miss of its margin, since with all ends met it
 # still pads those that meet narrowly, at a cost in area and wires.
 lassign [design_slacks] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {$limit_misses || $setup < $setup_margin || $hold < $hold_margin} {
     global_route -start_incremental
+
+    # Nets that the global routes carry round the macro columns are far
+    # longer than placement estimated, and their drivers miss the slew limit.
+    if {$limit_misses} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        lassign [design_slacks] setup hold
+    }
     if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     }
@@ -109,6 +119,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
     write_slack_table $report "After repair on global routes" $slack_checks
     puts $report ""
     puts $report [format "%-36s %8d" "gcell edges over adjusted capacity" $overflow_edges]
+    puts $report [format "%-36s %8d" "slew and load misses" [limit_violations]]
 }
 
 # ============================================================================

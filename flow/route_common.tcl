@@ -10,6 +10,8 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set setup_margin 0.0
 set hold_margin  5.0
 set hold_floor   3.0
+set slew_margin  10
+set cap_margin   10
 
 # ============================================================================
 # Design behind the tree
@@ -125,4 +127,15 @@ proc count_markers {report} {
     set count [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     return $count
+}
+
+# ============================================================================
+# Electrical limits
+# ============================================================================
+
+# Pins over their slew or capacitance limit at any loaded corner, one
+# VIOLATED line each in the timer's list.
+proc limit_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
 }

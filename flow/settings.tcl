@@ -64,11 +64,14 @@ set utilization     0.66
 set aspect_ratio    1.5
 set core_margin     2.16
 
-# The core steps by whole rows in y, and by a width that keeps the M5 tracks
-# in step with the sites in x. Macro origins step by 2.16 um in y, which
-# holds both the 0.27 um rows and the 0.048 um M4 tracks of the macro pins.
+# Macro origins step by 2.16 um in y, which holds both the 0.27 um rows and
+# the 0.048 um M4 tracks of the macro pins. The core steps by the same in y,
+# so that the columns stand flush with the north edge: a core of whole rows
+# only left two rows above the lookup columns, whose cells then crowded that
+# strip and detoured their nets. In x the core steps by a width that keeps
+# the M5 tracks in step with the sites.
 set core_step_x     0.432
-set core_step_y     0.27
+set core_step_y     2.16
 set macro_step_y    2.16
 
 set ingress_width   22.0
