@@ -497,15 +497,21 @@ ci:
 
 # Everything is rebuilt from the committed files to GDS, then the whole
 # sign-off run and the project's own checks of the targets that it does not
-# measure. One whole run at a time: it takes about 20 minutes and 36 GB.
+# measure. One whole run at a time: it takes up to three hours and 36 GB.
+# Every check runs whatever the ones before gave, and the target fails if
+# any failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	rm -rf build/synth $(FLOW_BUILD)
 	$(MAKE) gds
-	signoff run signoff/mpd.toml
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb
-	$(MAKE) check-floorplan flow-gate equiv xcheck
-	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb
+	@failed=0; \
+	signoff run signoff/mpd.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb || failed=1; \
+	for check in check-floorplan flow-gate equiv xcheck bench-open; do $(MAKE) $$check || failed=1; done; \
+	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -1,6 +1,10 @@
 include = "signoff/mpd.limits.toml"
 design = "design.json"
 
+# The timing audit searches from each of the 1,800 port bits in turn, which
+# takes longer than the default time-out on the routed layout.
+patience = 3
+
 [files]
 synth = "build/synth/mpd_synth.v"
 def = "build/flow/final.def"
