@@ -745,29 +745,47 @@ requirements (section 8), and all 56 can be open at lower rates. The estimate
 was low because every scan-ready flip-flop of the kit has an inverted output
 only, so about one cell in five is an inverter that keeps a register's
 polarity, and because the merge loop and the matrices are built as parallel
-logic for one cycle. The breakdown by unit at 56 contexts is given in the
-following table.
+logic for one cycle. The discard entries later gained the interface number
+(design review R18), which brought the netlist to 80,205 cells and
+19,640 µm². The breakdown by unit of that netlist is given in the following
+table.
 
 ==============================  ======  ===========
 Unit                            Cells   Area (µm²)
 ==============================  ======  ===========
-Ingress                          4,416      756
-Lookup (with PT and IT macros)   4,418    4,833
-Reassembly (merge loop)         19,354    3,260
-Discard list                     3,479      460
-Timeout                          1,844      240
-Ordering                        12,542    1,912
+Ingress                          4,417      757
+Lookup (with PT and IT macros)   4,470    4,836
+Reassembly (merge loop)         19,938    3,299
+Discard list                     4,174      544
+Timeout                          1,862      241
+Ordering                        12,509    1,910
 RA (8 macros)                      637    1,865
-Submission write side            5,067      742
-Submission read side             6,284      967
-Control                          5,483      855
-Glue and other                  15,307    3,610
-Total                           78,831   19,500
+Submission write side            5,068      742
+Submission read side             6,291      965
+Control                          5,344      850
+Glue and other                  15,495    3,632
+Total                           80,205   19,640
 ==============================  ======  ===========
 
 Glue holds the core's own registers and selects that lie outside its
 submodules (context index, queue and slot registers), the submission
 buffer's macros and wrappers, and the top's synchronizers.
+
+15.2 RTL freeze
+---------------
+
+The RTL is frozen at commit 9736f9a, the last commit that changed rtl/. The
+frozen netlist holds 80,205 cells, 11,476 µm² of standard cells before scan
+replacement, 1,335 µm² that scan replacement adds and 8,333 µm² of macros.
+At 66% starting utilization these need a core of 32,037 µm², which a 1.5:1
+rectangle gives as 219.216 × 146.144 µm, and a die of 223.536 × 150.464 µm
+(33,634 µm²) with the 2.16 µm margin. The flow rounds the core height up to
+the 2.16 µm step of the macro origins and the width to the 0.432 µm step of
+the sites, which gives a core of 220.320 × 146.880 µm (32,361 µm², 65.34%
+starting utilization) and a die of 224.640 × 151.200 µm (33,966 µm²).
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the run that shows it is recorded in runs/.
 
 16 Sign-off
 ===========
