@@ -102,10 +102,62 @@ set hold_inserts 200
 
 global_route -start_incremental
 
-# Long routed wires can leave a driver over the Liberty slew limit, which the
-# placement's estimate did not show.
+# Slew repair works from placement estimates, so it cannot see a net that
+# the router carried round the macro columns, and its buffers beside the
+# driver only move the miss. Here the extracted wires are known: a buffer or
+# inverter that drives such a net takes the strongest size of its kind, and
+# any other driver gets a strong buffer in front of all its loads.
+set strong_buffer   BUFx12f_ASAP7_75t_L
+set strong_inverter INVx11_ASAP7_75t_L
+
+proc limit_nets {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)\s*$} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+set upsized  0
+set buffered 0
 if {$limit_misses} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    foreach net [limit_nets] {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set inst   [get_cells -of_objects $drivers]
+        set master [get_property $inst ref_name]
+        if {[string match BUF* $master] && $master ne $strong_buffer} {
+            replace_cell $inst $strong_buffer
+            incr upsized
+        } elseif {[string match INV* $master] && $master ne $strong_inverter} {
+            replace_cell $inst $strong_inverter
+            incr upsized
+        } else {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            insert_buffer -buffer_cell $strong_buffer -load_pins [lmap load $loads {get_full_name $load}] \
+                -buffer_name eco_slew -net_name eco_slew
+            incr buffered
+
+            # The buffer is put among the loads; it must stand at the driver
+            # to take the long wire.
+            set driver_net [get_nets -of_objects $drivers]
+            set buffer_pin [get_pins -of_objects $driver_net -filter "direction == input"]
+            set buffer [$block findInst [get_full_name [get_cells -of_objects $buffer_pin]]]
+            set origin [[$block findInst [get_full_name $inst]] getLocation]
+            $buffer setLocation {*}$origin
+        }
+    }
+    puts "eco: $upsized drivers upsized, $buffered strong buffers inserted for slew"
     lassign [design_slacks] setup hold
 }
 
