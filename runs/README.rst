@@ -22,6 +22,8 @@ r05   mutant check before any mutant   bench      -           -         -       
 r06   first routing, sign-off slack    route      +63.2       0         -242 shift  0         20     31,934     3ec5384
 r07   port buffers, shift hold         sign-off   +20.0       0         +6.0        0         0      31,934     990a0f5
 r08   first whole sign-off run         sign-off   +20.0       0         +6.0        0         676    31,934     990a0f5
+r09   table token, open splice case    bench      -           -         -           -         -      -          894cefe
+r10   grid vias, slew on detours       route      +32.3       0         +5.6        0         0      32,361     18b76aa
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 Area is the core area of the layout, or the synthesized area with macros for
@@ -43,3 +45,5 @@ diagnosis, the fix and the figures before and after.
 - ``r06_first_route.rst``
 - ``r07_shift_and_ports.rst``
 - ``r08_first_signoff.rst``
+- ``r09_discard_token.rst``
+- ``r10_grid_and_slew.rst``
