@@ -99,12 +99,14 @@ R16  44 split doorbells are open among 48 contexts,  high      No change to the 
      is still charged a context, so only about                 contexts, so the 48 open contexts at full rate
      three beats enter in five cycles, and none                need NUM_CONTEXTS of at least 55, and throughput
      enters at 47 open.                                        is measured with NUM_CONTEXTS - 7 contexts open.
-R17  Every context is open, more doorbells expire    high      Open. The model of the messages keeps the case      make -C formal open
-     than there are discard entries, and a whole               (formal, open case); freezing the list's aging
-     doorbell waits at the port ahead of their late            while a beat is held never drains, and one entry
-     halves. Two ticks age out an entry while its              for each context still lets the piece through.
-     half still waits, and the half opens a context            No bench run covers it yet.
-     that the next doorbell to the line completes.
+R17  Every context is open, more doorbells expire    high      Open. The model of the messages keeps the case      make -C formal open,
+     than there are discard entries, and a whole               (formal, open case); freezing the list's aging      make bench-open
+     doorbell waits at the port ahead of their late            while a beat is held never drains, and one entry    (+test=late_splice),
+     halves. Two ticks age out an entry while its              for each context still lets the piece through.      make -C formal
+     half still waits, and the half opens a context            An overflow flag with frozen aging passes the       candidate
+     that the next doorbell to the line completes.             models at a reduced size but drops new split
+                                                               doorbells while set, so it is not adopted. The
+                                                               bench run fails with four spliced lines.
 R18  A discard entry outlives a table write of its   medium    Fixed. The table token also clears the discard      make -C formal old
      page, so the new owner's doorbell to that line            entries of the written page or interface, as the    (token_keeps_entry),
      is dropped as a late piece.                               models settle; entries store the interface.         +test=flush

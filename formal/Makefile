@@ -55,16 +55,29 @@ OLD := \
 OPEN := \
   stall_ages_entry:reasm_msg:NUM_LINES=4+NUM_DOORBELLS=4+PORT_DEPTH=3+NUM_DISCARD=1+TABLE_TRAFFIC=false:late_piece_reaches_a_context
 
+# a candidate rule for the open case, not yet in the specification: discard
+# entries age only while the block does not hold ingress, and a flush with
+# the list full sets an overflow flag, under which a split-doorbell beat that
+# hits no open context is dropped; the open case at a reduced size, a fault
+# that must fail, and the passing checks under the rule
+CANDIDATE := \
+  cand_open_small:reasm_msg:NUM_LINES=4+NUM_DOORBELLS=4+PORT_DEPTH=2+NUM_DISCARD=1+TABLE_TRAFFIC=false+NUM_QUEUES=1+LIST_OVERFLOW=true+FREEZE_HELD=true+DRAIN_LIMIT=40:pass \
+  cand_no_renew:reasm_msg:NUM_LINES=4+NUM_DOORBELLS=4+PORT_DEPTH=2+NUM_DISCARD=1+TABLE_TRAFFIC=false+NUM_QUEUES=1+LIST_OVERFLOW=true+FREEZE_HELD=true+DRAIN_LIMIT=40+OVERFLOW_NO_RENEW=true:late_piece_reaches_a_context \
+  cand_reasm_msg:reasm_msg:LIST_OVERFLOW=true+FREEZE_HELD=true+DRAIN_LIMIT=40:pass \
+  cand_reasm_msg_list1:reasm_msg:NUM_DISCARD=1+LIST_OVERFLOW=true+FREEZE_HELD=true+DRAIN_LIMIT=40:pass \
+  cand_merge_pipe:merge_pipe:LIST_OVERFLOW=true+FREEZE_HELD=true+DRAIN_LIMIT=40:pass
+
 field = $(word $(2),$(subst :, ,$(1)))
 names = $(foreach r,$(1),$(call field,$(r),1))
 
 # one verifier at a time, so the thread count stays as set
 .NOTPARALLEL:
 
-.PHONY: all old open clean
+.PHONY: all old open candidate clean
 all: $(addprefix $(BUILD)/,$(addsuffix .done,$(call names,$(CHECKS))))
 old: $(addprefix $(BUILD)/,$(addsuffix .done,$(call names,$(OLD))))
 open: $(addprefix $(BUILD)/,$(addsuffix .done,$(call names,$(OPEN))))
+candidate: $(addprefix $(BUILD)/,$(addsuffix .done,$(call names,$(CANDIDATE))))
 
 $(BUILD):
 	mkdir -p $@
@@ -114,7 +127,7 @@ $(BUILD)/$(call field,$(1),1).done: $(BUILD)/$(call field,$(1),1)
 	@touch $$@
 endef
 
-$(foreach r,$(CHECKS) $(OLD) $(OPEN),$(eval $(call run_rules,$(r))))
+$(foreach r,$(CHECKS) $(OLD) $(OPEN) $(CANDIDATE),$(eval $(call run_rules,$(r))))
 
 clean:
 	rm -rf $(BUILD)

@@ -27,6 +27,14 @@ const
   OLD_FULL_LIST   : false;
   ALLOC_WINS      : false;
 
+  -- Candidate rule for the open case. FREEZE_HELD ages discard entries and
+  -- the overflow flag only at ticks at which a beat waits at the port with
+  -- tlp_ready low. LIST_OVERFLOW flushes an expired context even with the
+  -- list full and then sets an overflow flag, under which a split-doorbell
+  -- beat that hits no open context is dropped.
+  FREEZE_HELD     : false;
+  LIST_OVERFLOW   : false;
+
   -- The check that a late piece never reaches a context can be switched off
   -- to let a fault show at the buffer write.
   LATE_PIECE_CHECK : true;
@@ -149,6 +157,9 @@ var
   bell       : array[Doorbell] of DoorbellRec;
   page       : array[Line] of Queue;
   closed     : boolean;
+
+  overflow      : boolean;
+  overflow_aged : boolean;
 
 -- ============================================================================
 -- Doorbells
@@ -280,7 +291,7 @@ end;
 
 function flush_ready() : boolean;
 begin
-  return (OLD_FULL_LIST | exists e : Entry do !discard[e].valid endexists)
+  return (OLD_FULL_LIST | LIST_OVERFLOW | exists e : Entry do !discard[e].valid endexists)
     & exists c : Context do
         ctx[c].valid & !ctx[c].complete & ctx[c].count = LIMIT
       endexists;
@@ -431,7 +442,13 @@ var beats     : 0..LOOKUP_STAGES;
 var free      : 0..NUM_CONTEXTS;
 var p_lookup  : array[Stage] of BeatRec;
 var accepted  : boolean;
+var frozen    : boolean;
+var p_overflow : boolean;
+var overflow_set : boolean;
 begin
+  frozen := FREEZE_HELD & head.valid & !tlp_ready;
+  p_overflow := overflow;
+  overflow_set := false;
   p_ctx := ctx;
   p_discard := discard;
   p_ra := ra;
@@ -505,9 +522,6 @@ begin
       end;
     end;
     if !dropped then
-      if LATE_PIECE_CHECK then
-        assert bell[beat.doorbell].outcome = D_PENDING "late piece reaches a context";
-      end;
       for c : Context do
         if p_ctx[c].valid & !p_ctx[c].complete & p_ctx[c].line = line
            & MUTATION != 5 then
@@ -515,6 +529,17 @@ begin
           hit_ctx := c;
         end;
       end;
+      -- overflow drop of a split-doorbell beat that would open a context
+      if LIST_OVERFLOW & p_overflow & !hit & pieces(beat.doorbell) = 2 then
+        dropped := true;
+        drop_doorbell(beat.doorbell);
+        overflow := true;
+        overflow_aged := false;
+        overflow_set := true;
+      end;
+    end;
+    if !dropped & LATE_PIECE_CHECK then
+      assert bell[beat.doorbell].outcome = D_PENDING "late piece reaches a context";
     end;
   end;
 
@@ -558,8 +583,13 @@ begin
       flush_ctx := c;
     end;
   end;
-  if flushing & !free_e & !OLD_FULL_LIST then
+  if flushing & !free_e & !OLD_FULL_LIST & !LIST_OVERFLOW then
     flushing := false;
+  end;
+  if flushing & !free_e & LIST_OVERFLOW then
+    overflow := true;
+    overflow_aged := false;
+    overflow_set := true;
   end;
   if flushing then
     if free_e then
@@ -664,12 +694,20 @@ begin
       end;
     end;
     for e : Entry do
-      if discard[e].valid & p_discard[e].valid then
+      if discard[e].valid & p_discard[e].valid & !frozen then
         if discard[e].aged then
           clear_entry(discard[e]);
         else
           discard[e].aged := true;
         end;
+      end;
+    end;
+    if p_overflow & !overflow_set & !frozen then
+      if overflow_aged then
+        overflow := false;
+        overflow_aged := false;
+      else
+        overflow_aged := true;
       end;
     end;
     for t : Stage do
@@ -815,7 +853,8 @@ begin
     & (forall s : Stage do !lookup[s].valid endforall)
     & (forall c : Context do !ctx[c].valid endforall)
     & (forall e : Entry do !discard[e].valid endforall)
-    & (forall d : Doorbell do !bell[d].live endforall);
+    & (forall d : Doorbell do !bell[d].live endforall)
+    & !overflow;
 end;
 
 function ownership() : boolean;
@@ -907,6 +946,8 @@ begin
   end;
   undefine page;
   closed := false;
+  overflow := false;
+  overflow_aged := false;
 end;
 
 -- ============================================================================

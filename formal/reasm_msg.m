@@ -28,6 +28,21 @@ const
   TOKEN_KEEPS_ENTRY : false;
   UNGUARDED_TABLE   : false;
 
+  -- Candidate rules for the open case. FREEZE_HELD ages discard records
+  -- only on ticks at which ingress is not held by the block. IN_PLACE turns
+  -- an expired context that finds the list full into a discard record in
+  -- place. OPEN_BOUND admits a beat only while the open contexts and beats
+  -- in flight fit in the free discard entries. LIST_OVERFLOW flushes an
+  -- expired context even with the list full and then sets an overflow flag,
+  -- under which a split-doorbell beat that hits no open context is dropped.
+  FREEZE_HELD       : false;
+  IN_PLACE          : false;
+  OPEN_BOUND        : false;
+  LIST_OVERFLOW     : false;
+
+  -- An overflow drop that leaves the flag's age alone, which must fail.
+  OVERFLOW_NO_RENEW : false;
+
   -- Table writes after the first one to each page, and the check that a
   -- late piece never reaches a context, can be switched off to shorten a
   -- run or to let a fault show at submission.
@@ -60,7 +75,7 @@ type
   Owner    : scalarset(2);
   Mask     : array[ByteLane] of boolean;
 
-  ContextState : enum { C_FREE, C_OPEN, C_COMPLETE };
+  ContextState : enum { C_FREE, C_OPEN, C_COMPLETE, C_DISCARD };
   Outcome      : enum { D_PENDING, D_DELIVERED, D_DROPPED };
   ItemKind     : enum { I_BEAT, I_TOKEN };
 
@@ -71,6 +86,10 @@ type
     count : Count;
     data  : array[ByteLane] of Doorbell;
     older : array[Context] of boolean;
+    -- discard record in place
+    missing : Mask;
+    aged    : boolean;
+    flushed : Doorbell;
   end;
 
   DiscardRec : record
@@ -134,6 +153,8 @@ var
   page       : array[Line] of PageRec;
   sb_count   : 0..NUM_SLOTS;
   closed     : boolean;
+  overflow      : boolean;
+  overflow_aged : boolean;
 
 -- ============================================================================
 -- Doorbells
@@ -218,7 +239,31 @@ end;
 
 function is_valid(c : Context) : boolean;
 begin
-  return ctx[c].state != C_FREE;
+  return ctx[c].state = C_OPEN | ctx[c].state = C_COMPLETE;
+end;
+
+function open_contexts() : 0..NUM_CONTEXTS;
+var n : 0..NUM_CONTEXTS;
+begin
+  n := 0;
+  for c : Context do
+    if ctx[c].state = C_OPEN then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function free_entries() : 0..NUM_DISCARD;
+var n : 0..NUM_DISCARD;
+begin
+  n := 0;
+  for e : Entry do
+    if !discard[e].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function free_contexts() : 0..NUM_CONTEXTS;
@@ -251,6 +296,9 @@ begin
   if MUTATION = 3 then
     return pipe_count < PIPE_DEPTH;
   end;
+  if OPEN_BOUND & open_contexts() + beats_in_pipe() + 1 > free_entries() then
+    return false;
+  end;
   return pipe_count < PIPE_DEPTH & free_contexts() > beats_in_pipe() + 1;
 end;
 
@@ -265,7 +313,8 @@ end;
 
 function listed(d : Doorbell) : boolean;
 begin
-  return exists e : Entry do discard[e].valid & discard[e].flushed = d endexists;
+  return (exists e : Entry do discard[e].valid & discard[e].flushed = d endexists)
+    | (exists c : Context do ctx[c].state = C_DISCARD & ctx[c].flushed = d endexists);
 end;
 
 function eligible(c : Context) : boolean;
@@ -302,9 +351,20 @@ begin
   return exists e : Entry do !discard[e].valid endexists;
 end;
 
+function flush_room() : boolean;
+begin
+  return OLD_FULL_LIST | NO_DISCARD_LIST | IN_PLACE | LIST_OVERFLOW | free_entry_exists();
+end;
+
+-- a beat waits at the port and admission holds it
+function ingress_held() : boolean;
+begin
+  return port_count > 0 & !admission_open();
+end;
+
 function flush_ready() : boolean;
 begin
-  return (OLD_FULL_LIST | NO_DISCARD_LIST | free_entry_exists())
+  return flush_room()
     & exists c : Context do ctx[c].state = C_OPEN & ctx[c].count = LIMIT endexists;
 end;
 
@@ -355,6 +415,9 @@ begin
   undefine ctx[c].queue;
   undefine ctx[c].count;
   undefine ctx[c].data;
+  undefine ctx[c].missing;
+  undefine ctx[c].aged;
+  undefine ctx[c].flushed;
   for x : Context do
     ctx[c].older[x] := false;
   end;
@@ -493,6 +556,11 @@ begin
         clear_entry(e);
       end;
     end;
+    for c : Context do
+      if ctx[c].state = C_DISCARD & (i.all | ctx[c].line = i.line) then
+        clear_context(c);
+      end;
+    end;
   end;
 end;
 
@@ -531,6 +599,40 @@ begin
       end;
       clear_entry(e);
     end;
+  end;
+
+  -- discard records in place
+  for c : Context do
+    if ctx[c].state = C_DISCARD & ctx[c].line = l then
+      inside := forall b : ByteLane do !m[b] | ctx[c].missing[b] endforall;
+      if inside then
+        assert ctx[c].flushed = i.doorbell "discard drops a live doorbell";
+        empty := true;
+        for b : ByteLane do
+          if m[b] then
+            ctx[c].missing[b] := false;
+          end;
+          if ctx[c].missing[b] then
+            empty := false;
+          end;
+        end;
+        if empty then
+          clear_context(c);
+        end;
+        return;
+      end;
+      clear_context(c);
+    end;
+  end;
+
+  -- overflow drop of a split-doorbell beat that would open a context
+  if LIST_OVERFLOW & overflow & pieces(i.doorbell) = 2
+     & !exists c : Context do ctx[c].state = C_OPEN & ctx[c].line = l endexists then
+    drop_doorbell(i.doorbell);
+    if !OVERFLOW_NO_RENEW then
+      overflow_aged := false;
+    end;
+    return;
   end;
 
   if LATE_PIECE_CHECK then
@@ -706,7 +808,9 @@ begin
 end;
 
 procedure tick();
+var frozen : boolean;
 begin
+  frozen := FREEZE_HELD & ingress_held();
   for d : Doorbell do
     if bell[d].live & bell[d].presented < pieces(d) then
       bell[d].overdue := true;
@@ -723,7 +827,7 @@ begin
     end;
   end;
   for e : Entry do
-    if discard[e].valid then
+    if discard[e].valid & !frozen then
       if discard[e].aged then
         clear_entry(e);
       else
@@ -731,13 +835,29 @@ begin
       end;
     end;
   end;
+  for c : Context do
+    if ctx[c].state = C_DISCARD & !frozen then
+      if ctx[c].aged then
+        clear_context(c);
+      else
+        ctx[c].aged := true;
+      end;
+    end;
+  end;
+  if overflow & !frozen then
+    if overflow_aged then
+      overflow := false;
+      overflow_aged := false;
+    else
+      overflow_aged := true;
+    end;
+  end;
   settle();
 end;
 
 function may_flush(c : Context) : boolean;
 begin
-  return ctx[c].state = C_OPEN & ctx[c].count = LIMIT
-    & (OLD_FULL_LIST | NO_DISCARD_LIST | free_entry_exists());
+  return ctx[c].state = C_OPEN & ctx[c].count = LIMIT & flush_room();
 end;
 
 procedure flush(c : Context);
@@ -764,7 +884,30 @@ begin
     end;
   end;
   drop_held(c);
-  clear_context(c);
+  if !found & IN_PLACE then
+    -- the context keeps its tag and becomes a discard record
+    for x : Context do
+      if is_valid(x) then
+        ctx[x].older[c] := false;
+      end;
+      ctx[c].older[x] := false;
+    end;
+    for b : ByteLane do
+      ctx[c].missing[b] := isundefined(ctx[c].data[b]);
+    end;
+    ctx[c].aged := false;
+    ctx[c].flushed := first;
+    ctx[c].state := C_DISCARD;
+    undefine ctx[c].queue;
+    undefine ctx[c].count;
+    undefine ctx[c].data;
+  else
+    if !found & LIST_OVERFLOW then
+      overflow := true;
+      overflow_aged := false;
+    end;
+    clear_context(c);
+  end;
   settle();
 end;
 
@@ -852,7 +995,8 @@ begin
   return port_count = 0 & pipe_count = 0 & sb_count = 0
     & (forall c : Context do ctx[c].state = C_FREE endforall)
     & (forall d : Doorbell do !bell[d].live endforall)
-    & (forall e : Entry do !discard[e].valid endforall);
+    & (forall e : Entry do !discard[e].valid endforall)
+    & !overflow;
 end;
 
 function ownership() : boolean;
@@ -940,6 +1084,9 @@ begin
     undefine ctx[c].queue;
     undefine ctx[c].count;
     undefine ctx[c].data;
+    undefine ctx[c].missing;
+    undefine ctx[c].aged;
+    undefine ctx[c].flushed;
     for x : Context do
       ctx[c].older[x] := false;
     end;
@@ -947,6 +1094,8 @@ begin
   for e : Entry do
     clear_entry(e);
   end;
+  overflow := false;
+  overflow_aged := false;
   for d : Doorbell do
     clear_doorbell(d);
   end;
