@@ -315,7 +315,11 @@ Under these conditions the models confirm the rules of sections 6 and 7 at
 3 and 4 contexts. They also find two cases that the rules do not cover. With
 every context open and more doorbells expiring than there are discard
 entries, a late half can open a context after its entry has aged out
-(design review R17). A discard entry outlived a table write of its page, so
+(design review R17). The testbench run late_splice shows the same at the
+full size. A candidate rule, an overflow flag with aging frozen while the
+block holds ingress, passes the models at a reduced size but drops new
+split doorbells while the flag is set (Protocol model checks, section 7),
+and no rule is adopted yet. A discard entry outlived a table write of its page, so
 that the new owner's first piece to that line was dropped; the models settle
 that the table token must also clear the discard entries of the written page
 or interface, as section 6.4 now states (R18).
