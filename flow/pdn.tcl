@@ -53,7 +53,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains Core \
     -halo [list $halo_x 0 $halo_x 0] -starts_with GROUND
 
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_macro_offset
+add_pdn_stripe -grid macros -layer M5 -width $m5_macro_width -pitch $m5_pitch -offset $m5_macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

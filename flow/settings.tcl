@@ -113,7 +113,8 @@ set m5_width        0.12
 set m5_pitch        2.16
 set m5_offset       1.08
 set m5_macro_offset 0.54
-set m6_width        0.288
+set m5_macro_width  0.312
+set m6_width        0.544
 set m6_pitch        10.8
 set m6_offset       2.7
 set m7_width        0.544
