@@ -24,6 +24,7 @@ r07   port buffers, shift hold         sign-off   +20.0       0         +6.0    
 r08   first whole sign-off run         sign-off   +20.0       0         +6.0        0         676    31,934     990a0f5
 r09   table token, open splice case    bench      -           -         -           -         -      -          894cefe
 r10   grid vias, slew on detours       route      +32.3       0         +5.6        0         0      32,361     18b76aa
+r11   whole sign-off, clean checkout   sign-off   +14.6       0         +3.5        0         0      32,361     18b76aa
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 Area is the core area of the layout, or the synthesized area with macros for
@@ -47,3 +48,4 @@ diagnosis, the fix and the figures before and after.
 - ``r08_first_signoff.rst``
 - ``r09_discard_token.rst``
 - ``r10_grid_and_slew.rst``
+- ``r11_whole_signoff.rst``
