@@ -25,6 +25,7 @@ r08   first whole sign-off run         sign-off   +20.0       0         +6.0    
 r09   table token, open splice case    bench      -           -         -           -         -      -          894cefe
 r10   grid vias, slew on detours       route      +32.3       0         +5.6        0         0      32,361     18b76aa
 r11   whole sign-off, clean checkout   sign-off   +14.6       0         +3.5        0         0      32,361     18b76aa
+r12   whole sign-off, widened grid     sign-off   +8.2        0         +6.9        0         0      32,361     b19f7db
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 Area is the core area of the layout, or the synthesized area with macros for
@@ -49,3 +50,4 @@ diagnosis, the fix and the figures before and after.
 - ``r09_discard_token.rst``
 - ``r10_grid_and_slew.rst``
 - ``r11_whole_signoff.rst``
+- ``r12_whole_signoff.rst``
