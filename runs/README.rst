@@ -28,6 +28,9 @@ r11   whole sign-off, clean checkout   sign-off   +14.6       0         +3.5    
 r12   whole sign-off, widened grid     sign-off   +8.2        0         +6.9        0         0      32,361     b19f7db
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
+For the whole sign-off runs r11 and r12 the setup and hold columns give the
+worst slack of all clocks, modes and corners in the run's report.
+
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
 the sign-off deck's markers in rules that stock blocks do not break. Overflow is the number of global-route edges over capacity
