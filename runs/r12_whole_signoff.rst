@@ -69,6 +69,18 @@ and 104 only, so the new flush steps catch mutant 96::
       PASS  mutants      2 of 2 items passed, 347 s
   10 passed, 0 failed
 
-Survivors 0 (the lookup term of the ingress entry select held at 1), 26
-(one bit of one context's timeout count inverted) and 104 (the lookup's
-silent-page flag held at 0) have no test that catches them yet.
+Survivor 26 (one bit of context 45's timeout count inverted, so that it
+expires two ticks early) is caught by a check of commit b20cd85 that every
+context is still open two tick periods after the first piece; ``signoff
+run --only mutants`` on that commit listed only survivors 0 and 104::
+
+  PASS  mutants      2 of 2 items passed, 358 s
+        note: survivor 0 (all): rtl/mpd_ingress.sv:221: u_front.u_ingress.lookup stuck at 1 ...
+        note: survivor 104 (control): rtl/mpd_lookup.sv:372: u_front.u_lookup.page_silent stuck at 0 ...
+
+Survivor 0 (the lookup term of the ingress entry select held at 1) reads
+the interface table on cycles whose data is never used; only the RTL
+assertion on table collisions fires. Survivor 104 (the silent-page flag
+held at 0 in the pass term) changes a term that an earlier reason always
+overrides, since a silent beat does no lookup and fails the page check.
+Neither reaches the ports, so no bench step can catch them.
