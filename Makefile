@@ -327,9 +327,13 @@ $(SIM_CELLS):
 BENCH_DIR   := build/bench
 design_json  = python3 -c 'import json; d = json.load(open("design.json")); print($(1))'
 
+define bench_files
+mkdir -p $(BENCH_DIR); \
+{ ls macros/*.sv; echo $(SIM_CELLS); $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
+endef
+
 bench: $(SIM_CELLS)
-	@mkdir -p $(BENCH_DIR)
-	@{ ls macros/*.sv; echo $(SIM_CELLS); $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
+	@$(bench_files)
 	@failed=0; \
 	top=$$($(call design_json,d["bench"]["top"])); \
 	period=$$($(call design_json,d["clocks"][0]["period_ns"])); \
@@ -350,8 +354,7 @@ bench: $(SIM_CELLS)
 OPEN_RUNS := +test=late_splice:BENCH.FAIL:.[0-9]+.spliced.lines
 
 bench-open: $(SIM_CELLS)
-	@mkdir -p $(BENCH_DIR)
-	@{ ls macros/*.sv; echo $(SIM_CELLS); $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
+	@$(bench_files)
 	@failed=0; \
 	top=$$($(call design_json,d["bench"]["top"])); \
 	period=$$($(call design_json,d["clocks"][0]["period_ns"])); \
@@ -497,7 +500,7 @@ ci:
 
 # Everything is rebuilt from the committed files to GDS, then the whole
 # sign-off run and the project's own checks of the targets that it does not
-# measure. One whole run at a time: it takes up to three hours and 36 GB.
+# measure. One whole run at a time: it takes about two hours and 36 GB.
 # Every check runs whatever the ones before gave, and the target fails if
 # any failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -1,8 +1,8 @@
 include = "signoff/mpd.limits.toml"
 design = "design.json"
 
-# The timing audit searches from each of the 1,800 port bits in turn, which
-# takes longer than the default time-out on the routed layout.
+# The timing audit searches from each port bit in turn, which takes about
+# 85 minutes on the routed layout, past the default time-out.
 patience = 3
 
 [files]
