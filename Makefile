@@ -271,8 +271,12 @@ gate_database = $$(ls -t $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/[0-9]_*.odb 2>/de
 
 # One session a corner. Each prints one PASS or FAIL line an item into its
 # results file, and a FAIL passes only if signoff/pending lists it.
+# Input ports that the design leaves unread, from the structure allow-list
+GATE_UNREAD_INPUTS = $$(python3 -c 'import tomllib; c = tomllib.load(open("signoff/mpd.toml", "rb")); \
+    print(" ".join(n for a in c.get("allow", []) if a["what"] == "unread_input" for n in a["names"]))')
+
 define run_gate
-	GATE_CORNER=$(1) GATE_DB=$(2) GATE_RESULTS=$(3) SDC=$(4) \
+	GATE_CORNER=$(1) GATE_DB=$(2) GATE_RESULTS=$(3) SDC=$(4) GATE_UNREAD_INPUTS="$(GATE_UNREAD_INPUTS)" \
 	    $(PNR) $(PNR_FLAGS) scripts/flow_gate.tcl > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }; \
 	grep -E "^(PASS|FAIL|INFO)" $(5)
 endef

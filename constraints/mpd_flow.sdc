@@ -79,25 +79,43 @@ set_output_delay {*}$apb_edge -max 2500 $south_outputs
 set_output_delay {*}$apb_edge -min 0    $south_outputs
 
 # ============================================================================
+# Asynchronous and scan pins
+# ============================================================================
+
+# Reset pins are launched on their own clock, and scan inputs on every
+# functional clock, as in functional mode. The period stands in for the
+# functional bounds, which would also cover the tester budgets below.
+set scan_inputs [get_ports scan_in[*]]
+set_input_delay  {*}$core_edge -max 0 [get_ports core_rst_n]
+set_input_delay  {*}$core_edge -min 0 [get_ports core_rst_n]
+set_input_delay  {*}$qe_edge   -max 0 [get_ports qe_rst_n]
+set_input_delay  {*}$qe_edge   -min 0 [get_ports qe_rst_n]
+set_input_delay  {*}$apb_edge  -max 0 [get_ports apb_rst_n]
+set_input_delay  {*}$apb_edge  -min 0 [get_ports apb_rst_n]
+set_input_delay  {*}$core_edge -max 0 $scan_inputs
+set_input_delay  {*}$core_edge -min 0 $scan_inputs
+set_input_delay  {*}$qe_edge   -max 0 -add_delay $scan_inputs
+set_input_delay  {*}$qe_edge   -min 0 -add_delay $scan_inputs
+set_input_delay  {*}$apb_edge  -max 0 -add_delay $scan_inputs
+set_input_delay  {*}$apb_edge  -min 0 -add_delay $scan_inputs
+
+# ============================================================================
 # Tester port budgets
 # ============================================================================
 
 # In shift mode the tester drives and strobes every data pin on scan_clk,
-# with 4 ns of the 10 ns cycle outside the block on each side. The reset and
-# scan pins take only these budgets: the functional bounds on them would
-# also cover the tester's 4 ns and fail every setup check.
+# with 4 ns of the 10 ns cycle outside the block on each side. scan_out has
+# no functional budget.
 #
 # The constraints are read again once the tree is built. A budget added to
 # a functional one is replaced together with it, but a port without a
 # functional budget must not take -add_delay, or the budget without a
 # reference pin from the first reading stays beside the new one.
 set scan_edge      [at_mean_arrival scan_clk]
-set tester_only_inputs  [get_ports {core_rst_n qe_rst_n apb_rst_n scan_in[*]}]
 set tester_only_outputs [get_ports {scan_out[*]}]
-set shared_inputs  [concat $west_inputs [get_ports sq_ready] $south_inputs]
+set shared_inputs  [concat $west_inputs [get_ports sq_ready] $south_inputs \
+    [get_ports {core_rst_n qe_rst_n apb_rst_n}] $scan_inputs]
 set shared_outputs [concat [get_ports tlp_ready] $east_outputs $south_outputs]
-set_input_delay  {*}$scan_edge -max 4000 $tester_only_inputs
-set_input_delay  {*}$scan_edge -min 0    $tester_only_inputs
 set_output_delay {*}$scan_edge -max 4000 $tester_only_outputs
 set_output_delay {*}$scan_edge -min 0    $tester_only_outputs
 set_input_delay  {*}$scan_edge -max 4000 -add_delay $shared_inputs

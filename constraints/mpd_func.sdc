@@ -80,16 +80,33 @@ set_output_delay {*}$apb_edge -min 0    $south_outputs
 # ============================================================================
 
 # Reset pins are asynchronous and reach only the first stage of their own
-# reset synchronizer. Each is bounded by one period of that clock. A pin with
-# no input delay has no hold check, so the bound needs no hold exception.
+# reset synchronizer. Each is launched on its own clock at the mean register
+# arrival and bounded by one period of that clock, so the bound is timed and
+# the first stage keeps an ordinary hold check.
+set_input_delay  {*}$core_edge -max 0 [get_ports core_rst_n]
+set_input_delay  {*}$core_edge -min 0 [get_ports core_rst_n]
+set_input_delay  {*}$qe_edge   -max 0 [get_ports qe_rst_n]
+set_input_delay  {*}$qe_edge   -min 0 [get_ports qe_rst_n]
+set_input_delay  {*}$apb_edge  -max 0 [get_ports apb_rst_n]
+set_input_delay  {*}$apb_edge  -min 0 [get_ports apb_rst_n]
 set_max_delay 952  -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 800  -ignore_clock_latency -from [get_ports qe_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 
 # Scan pins carry no functional data: scan_en=0 deselects the scan inputs of
-# the flops, and scan_out only follows the last flop of a chain. They are
+# the flops, and scan_out only follows the last flop of a chain. A chain's
+# clock domain is chosen by the layout, so each scan input is launched on
+# every functional clock: its own clock gives the hold check at the chain
+# head, and the other two are crossings under the bounds below. All are
 # bounded by the shortest functional period so that they stay timed.
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in[*]]
+set scan_inputs [get_ports scan_in[*]]
+set_input_delay  {*}$core_edge -max 0 $scan_inputs
+set_input_delay  {*}$core_edge -min 0 $scan_inputs
+set_input_delay  {*}$qe_edge   -max 0 -add_delay $scan_inputs
+set_input_delay  {*}$qe_edge   -min 0 -add_delay $scan_inputs
+set_input_delay  {*}$apb_edge  -max 0 -add_delay $scan_inputs
+set_input_delay  {*}$apb_edge  -min 0 -add_delay $scan_inputs
+set_max_delay 800 -ignore_clock_latency -from $scan_inputs
 set_max_delay 800 -ignore_clock_latency -to   [get_ports scan_out[*]]
 
 # ============================================================================

@@ -92,12 +92,41 @@ if {$corner eq "ss"} {
         list [expr {[llength $unmatched] == 0}] "[llength $unmatched] warnings"
     }
 
+    # An input port that drives nothing is no endpoint: it passes only when
+    # the structure allow-list of the sign-off configuration names it as an
+    # unread input, and a listed port that does drive a load fails.
     item flow_unconstrained {
         with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+        set listed [lrange [split [string trim $text] \n] 1 end]
         set count 0
-        regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> count
-        show [lrange [split [string trim $text] \n] 1 end]
-        list [expr {$count == 0}] "$count endpoints"
+        if {[llength $listed] && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> count]} {
+            error "unparsed check_setup output: [lindex [split $text \n] 0]"
+        }
+        if {$count != [llength $listed]} {
+            error "check_setup counts $count endpoints and lists [llength $listed]"
+        }
+        set allowed $::env(GATE_UNREAD_INPUTS)
+        set unread 0
+        set endpoints {}
+        foreach name [lmap line $listed {string trim $line}] {
+            set port [get_ports -quiet $name]
+            if {$name in $allowed && $port ne "" && [get_property $port direction] eq "input"
+                    && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+                incr unread
+            } else {
+                lappend endpoints $name
+            }
+        }
+        foreach name $allowed {
+            set port [get_ports -quiet $name]
+            if {$port eq ""} {
+                lappend endpoints "$name (allowed as unread, no such port)"
+            } elseif {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0} {
+                lappend endpoints "$name (allowed as unread, drives a load)"
+            }
+        }
+        show $endpoints
+        list [expr {[llength $endpoints] == 0}] "[llength $endpoints] endpoints, $unread unread inputs on the allow-list"
     }
 }
 
