@@ -19,6 +19,11 @@ PNR_FLAGS     ?= -no_init -no_splash -exit -threads $(TOOL_THREADS)
 # poppy compiles and runs at once: $(SIM) $(SIM_FLAGS) -f LIST --top TOP +ARGS
 SIM_FLAGS     ?= sim --threads $(TOOL_THREADS)
 
+# Log lines by which poppy reports $error, $fatal and a failed assertion,
+# as an extended regular expression. The scope of the failure follows on
+# the next line.
+SIM_ERROR_LINES ?= ^(ERROR|FATAL):[[:space:]]
+
 # eqcheck takes a job file: $(EQ) $(EQ_FLAGS) --config JOB
 EQ_FLAGS      ?=
 
