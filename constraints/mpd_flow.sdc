@@ -82,9 +82,9 @@ set_output_delay {*}$apb_edge -min 0    $south_outputs
 # Asynchronous and scan pins
 # ============================================================================
 
-# Reset pins are launched on their own clock, and scan inputs on every
-# functional clock, as in functional mode. The period stands in for the
-# functional bounds, which would also cover the tester budgets below.
+# Reset pins are launched on their own clock, and scan inputs on core_clk,
+# as in functional mode. The period stands in for the functional bounds,
+# which would also cover the tester budgets below.
 set scan_inputs [get_ports scan_in[*]]
 set_input_delay  {*}$core_edge -max 0 [get_ports core_rst_n]
 set_input_delay  {*}$core_edge -min 0 [get_ports core_rst_n]
@@ -94,10 +94,6 @@ set_input_delay  {*}$apb_edge  -max 0 [get_ports apb_rst_n]
 set_input_delay  {*}$apb_edge  -min 0 [get_ports apb_rst_n]
 set_input_delay  {*}$core_edge -max 0 $scan_inputs
 set_input_delay  {*}$core_edge -min 0 $scan_inputs
-set_input_delay  {*}$qe_edge   -max 0 -add_delay $scan_inputs
-set_input_delay  {*}$qe_edge   -min 0 -add_delay $scan_inputs
-set_input_delay  {*}$apb_edge  -max 0 -add_delay $scan_inputs
-set_input_delay  {*}$apb_edge  -min 0 -add_delay $scan_inputs
 
 # ============================================================================
 # Tester port budgets

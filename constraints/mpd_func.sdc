@@ -94,18 +94,14 @@ set_max_delay 800  -ignore_clock_latency -from [get_ports qe_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
 
 # Scan pins carry no functional data: scan_en=0 deselects the scan inputs of
-# the flops, and scan_out only follows the last flop of a chain. A chain's
-# clock domain is chosen by the layout, so each scan input is launched on
-# every functional clock: its own clock gives the hold check at the chain
-# head, and the other two are crossings under the bounds below. All are
+# the flops, and scan_out only follows the last flop of a chain. The layout
+# chooses a chain's clock domain, so every scan input is launched on
+# core_clk. A core_clk chain head gets an ordinary hold check, and a qe_clk
+# or apb_clk head is a crossing under the bounds of the last section. All are
 # bounded by the shortest functional period so that they stay timed.
 set scan_inputs [get_ports scan_in[*]]
 set_input_delay  {*}$core_edge -max 0 $scan_inputs
 set_input_delay  {*}$core_edge -min 0 $scan_inputs
-set_input_delay  {*}$qe_edge   -max 0 -add_delay $scan_inputs
-set_input_delay  {*}$qe_edge   -min 0 -add_delay $scan_inputs
-set_input_delay  {*}$apb_edge  -max 0 -add_delay $scan_inputs
-set_input_delay  {*}$apb_edge  -min 0 -add_delay $scan_inputs
 set_max_delay 800 -ignore_clock_latency -from $scan_inputs
 set_max_delay 800 -ignore_clock_latency -to   [get_ports scan_out[*]]
 
