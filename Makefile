@@ -189,6 +189,24 @@ $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
 	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 	@test -s $@
 
+# Routed length of each signal net against the span of its pins, with the
+# layer use over the macro columns, on any database with detailed or global
+# routes. The ECO's slew repairs are read beside a routed database only.
+.PHONY: route-detours
+DETOUR_DB      ?= $(FLOW_BUILD)/6_route.odb
+DETOUR_REPORT  ?= $(FLOW_BUILD)/reports/route_detours_$(basename $(notdir $(DETOUR_DB))).rpt
+DETOUR_ECO_LOG ?= $(if $(filter 6_route.odb 7_eco.odb,$(notdir $(DETOUR_DB))),$(wildcard $(dir $(DETOUR_DB))logs/7_eco.log))
+
+route-detours:
+	@test -f $(DETOUR_DB) || { echo "route-detours: no database $(DETOUR_DB)"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/logs $(dir $(DETOUR_REPORT))
+	@DETOUR_DB=$(DETOUR_DB) DETOUR_REPORT=$(DETOUR_REPORT) DETOUR_ECO_LOG=$(DETOUR_ECO_LOG) \
+	    $(PNR) $(PNR_FLAGS) scripts/route_detours.tcl > $(FLOW_BUILD)/logs/route_detours.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/logs/route_detours.log; exit 1; }
+	@sed -n '1,/^net /p' $(DETOUR_REPORT) | head -n -1
+	@grep -E "^ECO|^slew" $(DETOUR_REPORT) || true
+	@echo "route-detours: $(DETOUR_REPORT)"
+
 # The check prints one PASS or FAIL line a target and exits non-zero on a miss.
 define run_check
 	@mkdir -p $(FLOW_BUILD)/logs

@@ -63,11 +63,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The outline was frozen with the RTL: the frozen netlist at the target
+# utilization on the target aspect ratio. Later netlists keep it, and a
+# netlist that would start above the ceiling stops the flow.
 set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $core_step_y]
-set core_width  [snap_up [expr {$core_height * $aspect_ratio}] $core_step_x]
+set core_height $frozen_core_height
+set core_width  $frozen_core_width
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+set start_utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization > $utilization_ceiling} {
+    error [format "floorplan: the netlist starts at %.2f%% of the frozen core, above %.0f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $utilization_ceiling}]]
+}
 
 puts "Floorplan sizing"
 puts [format "  standard cells      %8d cells %10.1f um2" $cell_count $cell_area]
@@ -77,8 +85,7 @@ puts [format "  core needed at %.0f%%  %21.1f um2" [expr {100 * $utilization}] $
 puts [format "  core                %8.3f x %8.3f um  aspect %.3f" $core_width $core_height \
     [expr {$core_width / $core_height}]]
 puts [format "  die                 %8.3f x %8.3f um" $die_width $die_height]
-puts [format "  start utilization   %8.2f %%" \
-    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  start utilization   %8.2f %%" [expr {100 * $start_utilization}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -133,27 +140,28 @@ if {$centre_width < $channel_width} {
     error "floorplan: the centre between lookup and RA columns is [format %.1f $centre_width] um"
 }
 
-# Each column is flush with the north edge. R0 faces its pins west, MY east.
-#   master               members          x        orientation
+# The RA and SB columns stand flush with the north edge and the lookup
+# columns lower, by the gap set for them. R0 faces its pins west, MY east.
+#   master               members          x        orientation  below the north edge
 set macro_columns [list \
-    fakeram_256x128      {0}              $x_pt0   MY \
-    fakeram_256x128      {1}              $x_pt1   R0 \
-    fakeram_256x64       {0 1}            $x_it    MY \
-    fakeregfile_64x64    {0 1 2 3}        $x_ra0   MY \
-    fakeregfile_64x64    {4 5 6 7}        $x_ra1   R0 \
-    fakeregfile_128x64   {0 1}            $x_sb0   MY \
-    fakeregfile_128x64   {2 3}            $x_sb1   R0 \
-    fakeregfile_128x64   {4 5}            $x_sb2   MY \
-    fakeregfile_128x64   {6 7}            $x_sb3   R0 \
+    fakeram_256x128      {0}              $x_pt0   MY           $lookup_north_gap \
+    fakeram_256x128      {1}              $x_pt1   R0           $lookup_north_gap \
+    fakeram_256x64       {0 1}            $x_it    MY           $lookup_north_gap \
+    fakeregfile_64x64    {0 1 2 3}        $x_ra0   MY           0.0 \
+    fakeregfile_64x64    {4 5 6 7}        $x_ra1   R0           0.0 \
+    fakeregfile_128x64   {0 1}            $x_sb0   MY           0.0 \
+    fakeregfile_128x64   {2 3}            $x_sb1   R0           0.0 \
+    fakeregfile_128x64   {4 5}            $x_sb2   MY           0.0 \
+    fakeregfile_128x64   {6 7}            $x_sb3   R0           0.0 \
 ]
 
 set placed {}
-foreach {master members x orientation} $macro_columns {
+foreach {master members x orientation north_gap} $macro_columns {
     set names [macros_of $master]
     lassign [master_size $master] width height
     set x_abs [expr {$core_margin + $x}]
     set column_height [expr {[llength $members] * [snap_up $height $macro_step_y]}]
-    set y_abs [expr {$core_margin + [snap_down [expr {$core_height - $column_height}] $macro_step_y]}]
+    set y_abs [expr {$core_margin + [snap_down [expr {$core_height - $column_height - $north_gap}] $macro_step_y]}]
     foreach member $members {
         set name [lindex $names $member]
         if {$name eq ""} {

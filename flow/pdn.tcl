@@ -50,12 +50,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macros bring their supply on M4 bars across their full width. M5 straps
 # cross them and join the core grid's M6 straps above. The grid keeps no halo above and below
 # a macro, so the core straps reach the rails that pass just under it.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains Core \
+set regfile_masters [lsearch -all -inline $macro_masters fakeregfile_*]
+set table_masters   [lsearch -all -inline $macro_masters fakeram_*]
+
+define_pdn_grid -name macros -macro -cells $regfile_masters -voltage_domains Core \
     -halo [list $halo_x 0 $halo_x 0] -starts_with GROUND
 
 add_pdn_stripe -grid macros -layer M5 -width $m5_macro_width -pitch $m5_pitch -offset $m5_macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Over the page and interface tables M6 is the only free horizontal layer,
+# which the beat buses and the lookup nets cross. Their own M6 straps, at a
+# wider pitch, take the place of the core grid's and join its M7 straps.
+define_pdn_grid -name tables -macro -cells $table_masters -voltage_domains Core \
+    -halo [list $halo_x 0 $halo_x 0] -starts_with GROUND
+
+add_pdn_stripe -grid tables -layer M5 -width $m5_macro_width -pitch $m5_pitch -offset $m5_macro_offset
+add_pdn_stripe -grid tables -layer M6 -width $m6_width -pitch $m6_table_pitch -offset $m6_offset
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 

@@ -64,11 +64,17 @@ set utilization     0.66
 set aspect_ratio    1.5
 set core_margin     2.16
 
+# Core of the outline frozen with the RTL, 66% of the frozen netlist on 1.5:1
+# rounded to the steps below, inside a die of 224.640 x 151.200 um
+set frozen_core_width    220.320
+set frozen_core_height   146.880
+set utilization_ceiling  0.67
+
 # Macro origins step by 2.16 um in y, which holds both the 0.27 um rows and
 # the 0.048 um M4 tracks of the macro pins. The core steps by the same in y,
-# so that the columns stand flush with the north edge: a core of whole rows
-# only left two rows above the lookup columns, whose cells then crowded that
-# strip and detoured their nets. In x the core steps by a width that keeps
+# so that the RA and SB columns stand flush with the north edge: a core of
+# whole rows only left two rows above the columns, whose cells then crowded
+# that strip and detoured their nets. In x the core steps by a width that keeps
 # the M5 tracks in step with the sites.
 set core_step_x     0.432
 set core_step_y     2.16
@@ -79,6 +85,13 @@ set channel_width   10.0
 set back_gap        0.216
 set halo_x          1.0
 set halo_y          1.08
+
+# The lookup columns stand this far below the north edge. Over a macro only
+# M6 runs free east to west, so columns flush with the edge sent the nets
+# between their channel, the ingress band and the centre round their south
+# end. The gap, about a fifth of the core height, lets those nets pass above
+# the columns on every layer.
+set lookup_north_gap 30.24
 
 # Row pieces take the tap cell at both ends, so the 8 um rows of a channel
 # keep their taps. Slivers under 4 um are dropped.
@@ -117,6 +130,7 @@ set m5_macro_width  0.312
 set m6_width        0.544
 set m6_pitch        10.8
 set m6_offset       2.7
+set m6_table_pitch  32.4
 set m7_width        0.544
 set m7_pitch        10.8
 set m7_offset       2.7
