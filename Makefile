@@ -24,7 +24,7 @@ SKEW_SCHEDULE ?= signoff/skew_schedule.csv
 export SKEW_SCHEDULE
 
 .PHONY: all synth floorplan scan pdn place route eco fill final gds picture check-floorplan \
-        check-floorplan-bad model bench bench-open clean FORCE
+        check-floorplan-bad model bench bench-bad clean FORCE
 
 all: place picture check-floorplan
 
@@ -345,13 +345,19 @@ $(SIM_CELLS):
 
 # Each run of the testbench is one entry of the bench's plusargs in
 # design.json, compiled and run by the simulator with its own log. A run
-# passes when the simulator exits 0 and its last verdict line is BENCH PASS.
+# passes when the simulator exits 0, its log shows no $error, $fatal or
+# failed assertion, and its last verdict line is BENCH PASS. BENCH_RTL is
+# put before the RTL paths to run a copy of the RTL, and BENCH_ONLY names
+# the plusargs of a single run.
 BENCH_DIR   := build/bench
+BENCH_RTL   ?=
+BENCH_ONLY  ?=
 design_json  = python3 -c 'import json; d = json.load(open("design.json")); print($(1))'
 
 define bench_files
 mkdir -p $(BENCH_DIR); \
-{ ls macros/*.sv; echo $(SIM_CELLS); $(call design_json,"\n".join(d["files"] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
+{ ls macros/*.sv; echo $(SIM_CELLS); \
+  $(call design_json,"\n".join(["$(BENCH_RTL)" + f for f in d["files"]] + d["bench"]["files"])); } > $(BENCH_DIR)/files.f
 endef
 
 bench: $(SIM_CELLS)
@@ -363,32 +369,34 @@ bench: $(SIM_CELLS)
 	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
 	    log=$(BENCH_DIR)/$$name.log; \
 	    if $(SIM) $(SIM_FLAGS) -f $(BENCH_DIR)/files.f --top $$top $$args +period_ns=$$period > $$log 2>&1 \
+	        && ! grep -qE '$(SIM_ERROR_LINES)' $$log \
 	        && ! grep -q 'BENCH FAIL' $$log \
 	        && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ]; \
-	    then echo "PASS $$args"; else echo "FAIL $$args ($$log)"; failed=1; fi; \
-	done < <($(call design_json,"\n".join(d["bench"]["plusargs"]))); \
+	    then echo "PASS $$args"; \
+	    else echo "FAIL $$args ($$log)"; grep -m 1 -A 1 -E '$(SIM_ERROR_LINES)' $$log; failed=1; fi; \
+	done < <(if [ -n "$(BENCH_ONLY)" ]; then echo "$(BENCH_ONLY)"; \
+	         else $(call design_json,"\n".join(d["bench"]["plusargs"])); fi); \
 	exit $$failed
 
-# Runs that stand for open cases of the design. Each must still fail with the
-# finding named beside it, so that a run that starts to pass, or fails for
-# another reason, stops this target until the case is closed and the run
-# moves to the bench list of design.json.
-OPEN_RUNS := +test=late_splice:BENCH.FAIL:.[0-9]+.spliced.lines
+# Mutant 0 of the sign-off draw holds the lookup term of the ingress entry
+# select at 1, so the interface table is read on cycles whose data is never
+# used. Only the RTL assertion on table collisions sees it, so a copy of the
+# RTL with the mutant must fail a run on that assertion.
+BAD_RUN := +test=toggle
 
-bench-open: $(SIM_CELLS)
-	@$(bench_files)
-	@failed=0; \
-	top=$$($(call design_json,d["bench"]["top"])); \
-	period=$$($(call design_json,d["clocks"][0]["period_ns"])); \
-	for entry in $(OPEN_RUNS); do \
-	    args=$${entry%%:*}; finding=$${entry#*:}; \
-	    log=$(BENCH_DIR)/open_$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
-	    $(SIM) $(SIM_FLAGS) -f $(BENCH_DIR)/files.f --top $$top $$args +period_ns=$$period > $$log 2>&1; \
-	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 | grep -cE "^$$finding")" = 1 ]; \
-	    then echo "MISS $$args, as listed: $$(grep -E '^BENCH FAIL' $$log | tail -n 1)"; \
-	    else echo "FAIL $$args no longer shows its finding ($$log)"; failed=1; fi; \
-	done; \
-	exit $$failed
+bench-bad: $(SIM_CELLS) tests/cases/mutant0_lookup.patch
+	@rm -rf $(BENCH_DIR)/bad
+	@mkdir -p $(BENCH_DIR)/bad
+	cp -r rtl $(BENCH_DIR)/bad/rtl
+	patch -d $(BENCH_DIR)/bad -p1 < tests/cases/mutant0_lookup.patch
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_DIR)/bad BENCH_RTL=$(BENCH_DIR)/bad/ \
+	    BENCH_ONLY='$(BAD_RUN)' > $(BENCH_DIR)/bad/bench.log 2>&1; then \
+	    echo "bench passed the RTL with mutant 0"; exit 1; fi
+	@cat $(BENCH_DIR)/bad/bench.log
+	@log=$(BENCH_DIR)/bad/$$(echo "$(BAD_RUN)" | tr -d '+' | tr ' =' '_-').log; \
+	if ! grep -A 1 -E '$(SIM_ERROR_LINES)' $$log | grep -q 'a_it_collision'; then \
+	    echo "bench-bad: no failure of a_it_collision in $$log"; exit 1; fi
+	@echo "bench rejects mutant 0 on a_it_collision"
 
 # ============================================================================
 # Scan shift and reset checks
@@ -534,7 +542,7 @@ signoff:
 	@failed=0; \
 	signoff run signoff/mpd.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb || failed=1; \
-	for check in check-floorplan flow-gate equiv xcheck bench-open; do $(MAKE) $$check || failed=1; done; \
+	for check in check-floorplan flow-gate equiv xcheck; do $(MAKE) $$check || failed=1; done; \
 	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb || failed=1; \
 	exit $$failed
 

@@ -94,7 +94,8 @@
       "+test=table",
       "+test=resets",
       "+test=workload",
-      "+test=open_rate"
+      "+test=open_rate",
+      "+test=late_splice"
     ],
     "timescale": "1ns/1ps"
   },

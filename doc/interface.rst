@@ -153,7 +153,7 @@ is address[22:6] (17 bits).
 Every accepted beat is checked, and a beat that fails is dropped and logged with
 the reason code listed in the following table. Where several reasons apply, the
 lowest code is logged. Codes 1 to 12 are decided in the lookup, and codes 13 to
-15 at the merge stage.
+16 at the merge stage.
 
 ====  ==============  ==================================================================
 Code  Name            Drop when
@@ -181,6 +181,9 @@ Code  Name            Drop when
 14    DISCARD         a late piece of a flushed doorbell was dropped by the discard list
 15    TABLE_FLUSH     open contexts were dropped because a table entry they depend on
                       was written
+16    OVERLOAD        the beat does not enable all 64 bytes, hits no open context, has
+                      the line tag of no discard entry, and has the line tag of an
+                      overload-list entry or meets the OVERLOAD flag (section 5.3)
 ====  ==============  ==================================================================
 
 A beat that passes all checks carries the global queue (queue base + page
@@ -266,13 +269,15 @@ LIMIT. LIMIT 0 disables the timeout. The tick does not advance while an
 eligible complete context waits for a submission slot. Complete contexts never
 expire.
 
-An expired context is flushed only when one of the 4 discard-list entries is
-free, at most one per cycle, and the lowest-numbered expired context first. A
-flush also waits in a cycle in which a beat is dropped by the discard list or a
-table write reaches the merge stage. The other expired contexts stay open and
-can still match. A hit in the cycle of expiry wins, and the count restarts. A
-flushed doorbell is logged as TIMEOUT and never delivered, and the younger
-doorbells of its queue then leave.
+An expired context is flushed when one of the 8 discard-list entries is free,
+or when every entry is in use and tlp_ready is held low because too few
+contexts are free (section 2.1). At most one context is flushed per cycle, the
+lowest-numbered expired context first. A flush also waits in a cycle in which
+a beat is dropped as DISCARD or OVERLOAD or a table write reaches the merge
+stage. The other expired contexts stay open and can still match. A hit in the
+cycle of expiry wins, and the count restarts. A flushed doorbell is logged as
+TIMEOUT and never delivered, and the younger doorbells of its queue then
+leave.
 
 From the ports, a context whose pieces are accepted less than
 (LIMIT - 1) × (PRESCALE + 1) core cycles apart never expires, and one that
@@ -280,16 +285,46 @@ receives no piece for LIMIT × (PRESCALE + 1) cycles is expired, counting only
 cycles in which the tick runs. At the reset values these are 14,336 and 15,360
 core cycles, or 13.6 µs and 14.6 µs.
 
-5.3 Discard list
-----------------
+5.3 Discard and overload lists
+------------------------------
 
-A flush moves the line tag and the missing bytes of the doorbell to a discard
-entry. A later beat with that line tag whose enabled bytes all lie in the
-missing bytes is dropped and logged as DISCARD, and its bytes are removed from
-the entry. The entry clears when no missing byte is left. A beat with that line
-tag that enables a byte the flushed doorbell held clears the entry and is
-handled as usual. An entry also clears between one and two tick periods after
-it was made.
+A flush that finds a free discard entry moves the line tag and the missing
+bytes of the doorbell to it. A later beat with that line tag whose enabled
+bytes all lie in the missing bytes is dropped and logged as DISCARD, and its
+bytes are removed from the entry. The entry clears when no missing byte is
+left. A beat with that line tag that enables a byte the flushed doorbell held
+clears the entry and is handled as usual.
+
+Entries age on a discard tick, which occurs once in every PRESCALE + 1 core
+cycles in which tlp_ready is high. An entry also clears between one and two
+discard tick periods after it was made. Cycles in which tlp_ready is low do
+not count. A second piece that follows the first within PRESCALE + 1 such
+cycles (mpd Specification, section 6.6) therefore finds the entry of its
+doorbell, however long the port holds it.
+
+A flush that finds no free discard entry lists the line tag of the doorbell in
+the overload list, which holds up to 8 line tags, and OVERLOAD.LISTED gives
+their number. A line is listed at most once, and a flush of a listed line
+restarts its entry. A beat that does not enable all 64 bytes, hits no open
+context, has the line tag of no discard entry and has a listed line tag is
+dropped, logged as OVERLOAD and counted in OVERLOAD.DROPS. The drop restarts
+the entry. A listed line clears at the second discard tick after the flush
+that listed it or after its last restart. A beat that reaches the merge stage
+in the cycle after the flush already sees the line, and OVERLOAD.LISTED counts
+it two core cycles after the flush.
+
+A flush that finds the overload list full as well, for a line not yet listed,
+sets the OVERLOAD flag one cycle after the flush, and OVERLOAD.ACTIVE shows
+the flag. While it is set, every beat that does not enable all 64 bytes, hits
+no open context and has the line tag of no discard entry is dropped as
+OVERLOAD, listed or not, and each such drop restarts the flag. The flag
+clears at the second discard tick after its last restart.
+
+A beat that enables all 64 bytes, a beat that hits an open context and a beat
+with the line tag of a discard entry are never dropped as OVERLOAD. A good
+split doorbell can therefore be dropped only after a context expired while
+every context was taken and every discard entry was in use, and then only if
+it goes to a listed line or meets the OVERLOAD flag.
 
 5.4 Table writes
 ----------------
@@ -298,12 +333,12 @@ A table write is ordered with the beats. Beats accepted before it are checked
 against the old entry, and beats accepted after it against the new one. When
 the write reaches the merge stage, every open context whose page (page-table
 write) or interface (interface-table write) equals the written index is
-dropped, every discard entry of that page or interface is cleared, and one
-TABLE_FLUSH record is logged if any context was dropped. No discard entry is
-made, and complete contexts leave normally. Pieces that arrive after
-the write are checked against the new entry and, if they pass, open a new
-context, so software must stop the doorbells of a page or interface before it
-rewrites the entry.
+dropped, every discard entry and overload-list entry of that page or interface
+is cleared, and one TABLE_FLUSH record is logged if any context was dropped. No
+list entry is made, the OVERLOAD flag does not change, and complete contexts
+leave normally. Pieces that arrive after the write are checked against the new
+entry and, if they pass, open a new context, so software must stop the
+doorbells of a page or interface before it rewrites the entry.
 
 6 Submission port
 =================
@@ -353,6 +388,7 @@ Address  Name         Access  Reset        Content
 0x038    ERR_INFO1    RO      0x0000_0000  head record, requester and queue
 0x03C    ERR_INFO2    RO      0x0000_0000  head record, PASID
 0x040    ERR_POP      WO      reads 0      removes the head record
+0x044    OVERLOAD     RW      0x0000_0000  overload drops, flag and lines
 =======  ===========  ======  ===========  =================================
 
 A read of any other address, including one not aligned to 4 bytes, returns 0
@@ -391,8 +427,8 @@ TBL_CMD      [31:0]   CMD            WO              1 writes the entry from TBL
 ERR_STATUS   [4:0]    HELD           RO      0       records held, 0 to 16
 ERR_STATUS   [15:8]   OVERFLOW       RO      0       records lost to a full log, saturating at 255
 ERR_STATUS   [31]     CLEAR          WO              writing 1 clears OVERFLOW
-ERR_INFO0    [3:0]    REASON         RO      0       reason code of section 3
-ERR_INFO0    [20:4]   LINE           RO      0       line tag
+ERR_INFO0    [4:0]    REASON         RO      0       reason code of section 3
+ERR_INFO0    [21:5]   LINE           RO      0       line tag
 ERR_INFO1    [15:0]   REQUESTER      RO      0       Requester ID
 ERR_INFO1    [27:16]  QUEUE          RO      0       global queue
 ERR_INFO1    [31]     IFACE_FLUSH    RO      0       1 for a flush by an interface-table write
@@ -400,6 +436,10 @@ ERR_INFO2    [19:0]   PASID          RO      0       PASID
 ERR_INFO2    [20]     PASID_PRESENT  RO      0       the TLP had a PASID prefix
 ERR_POP      [31:0]   POP            WO              any write removes the head record, and has no
                                                      effect on an empty log
+OVERLOAD     [15:0]   DROPS          RO      0       beats dropped as OVERLOAD, saturating at 65535
+OVERLOAD     [16]     ACTIVE         RO      0       the OVERLOAD flag of section 5.3
+OVERLOAD     [20:17]  LISTED         RO      0       lines in the overload list, 0 to 8
+OVERLOAD     [31]     CLEAR          WO              writing 1 clears DROPS
 ===========  =======  =============  ======  ======  ================================================
 
 8 Error log
@@ -409,11 +449,13 @@ The error log is a FIFO of 16 records, read through ERR_INFO0 to ERR_INFO2 and
 removed with ERR_POP. Up to two records enter per cycle, the lookup's first and
 then the reassembly's. A record that finds the log full is lost and counted in
 OVERFLOW, and a clear of OVERFLOW in the cycle of a loss leaves it at 0.
+OVERLOAD.DROPS counts a drop in the cycle in which its record reaches the log,
+whether or not the log has room, and a clear in that cycle leaves it at 0.
 ERR_INFO0 to ERR_INFO2 read 0 while the log is empty. The contents of a record
 depend on its reason, as given in the following table.
 
 ====================  ======================  ====================  ========================  ==========================
-Field                 Codes 1 to 12           TIMEOUT               DISCARD                   TABLE_FLUSH
+Field                 Codes 1 to 12           TIMEOUT               DISCARD, OVERLOAD         TABLE_FLUSH
 ====================  ======================  ====================  ========================  ==========================
 LINE                  address[22:6]           line tag of the       line tag of the beat      {page, 6'b0} or {2'b0,
                                               context                                         interface, 6'b0}
@@ -495,14 +537,14 @@ the first access after it ends is handled as shown.
 ================  ======================================  ======================================  ========================================
 Reset             During reset                            After it ends                           First access
 ================  ======================================  ======================================  ========================================
-core_rst_n alone  tlp_ready low (and for one cycle        Pipeline, contexts, discard list,       A beat accepted at the first edge with
-                  after). APB accesses end with           error log and configuration registers   tlp_ready high is handled normally under
-                  apb_pslverr.                            are cleared, and the tables keep their  the cleared configuration. An APB access
-                                                          contents. Slots already written are     that starts while the APB side still
-                                                          delivered. Every write is dropped as    sees the core reset notice, a few
-                                                          PORTAL_OFF until PORTAL_EN is set.      apb_clk cycles after the reset ends,
-                                                                                                  ends with apb_pslverr and no effect, and
-                                                                                                  later accesses complete normally.
+core_rst_n alone  tlp_ready low (and for one cycle        Pipeline, contexts, discard and         A beat accepted at the first edge with
+                  after). APB accesses end with           overload lists, OVERLOAD flag and       tlp_ready high is handled normally under
+                  apb_pslverr.                            count, error log and configuration      the cleared configuration. An APB access
+                                                          registers are cleared, and the tables   that starts while the APB side still
+                                                          keep their contents. Slots already      sees the core reset notice, a few
+                                                          written are delivered. Every write is   apb_clk cycles after the reset ends,
+                                                          dropped as PORTAL_OFF until PORTAL_EN   ends with apb_pslverr and no effect, and
+                                                          is set.                                 later accesses complete normally.
 qe_rst_n alone    sq_valid low, and no pop.               The output stage is cleared and the     A pop at the first qe_clk edge at which
                                                           committed read pointer kept, so         sq_valid is high completes normally.
                                                           delivery restarts at the oldest slot
@@ -554,7 +596,10 @@ Flush and a beat to the same context in one cycle  The beat sees the context ope
                                                    flush happens. A beat to the line after a flush is checked against the
                                                    discard list.
 Expired contexts and a full discard list           Each expired context waits for a free entry, stays open and can still
-                                                   complete.
+                                                   complete. While tlp_ready is held low for lack of contexts, the lowest
+                                                   is flushed without an entry. Its line enters the overload list, or the
+                                                   flush sets the OVERLOAD flag when that list is full and the line is
+                                                   not listed.
 Allocation and free in one cycle                   The freed context's column is cleared in both matrices, including its
                                                    bit in the new context's row.
 Doorbells of one queue                             They are delivered in the order in which the beats that opened their
@@ -563,14 +608,19 @@ Doorbells of one queue                             They are delivered in the ord
 Doorbells of different queues                      The order is free. The block gives the oldest eligible first.
 Discard entry and a beat                           A beat inside the missing bytes is dropped as DISCARD. A beat that
                                                    enables a held byte clears the entry and is handled as usual. A beat
-                                                   at the merge stage in the cycle of the tick that ages the entry out
-                                                   still sees the entry.
+                                                   at the merge stage in the cycle of the discard tick that ages the
+                                                   entry out still sees the entry.
+Overload-list entry and a beat                     A beat to the listed line that does not enable all 64 bytes, hits no
+                                                   open context and matches no discard entry is dropped as OVERLOAD and
+                                                   restarts the entry. A drop in the cycle of the discard tick that would
+                                                   age the entry out restarts it instead. A beat in the cycle after the
+                                                   overload flush already sees the line.
 Table write and beats to its entry                 Beats accepted before the write are checked against the old entry, and
-                                                   the open contexts and discard entries of the page or interface are
-                                                   then dropped. Beats accepted after it are checked against the new
-                                                   entry. The write takes
-                                                   effect while tlp_ready is low during the APB access, so a beat
-                                                   accepted during the access may fall on either side.
+                                                   the open contexts, discard entries and overload-list entries of the
+                                                   page or interface are then dropped. Beats accepted after it are
+                                                   checked against the new entry. The write takes effect while tlp_ready
+                                                   is low during the APB access, so a beat accepted during the access may
+                                                   fall on either side.
 Table read and beats                               The order is free. The read returns the entry held when the macro is
                                                    read, and traffic is affected only while tlp_ready is held low for it.
 Register write and beats                           For CTRL, WIN_LO, WIN_HI and TIMEOUT, beats accepted before the APB

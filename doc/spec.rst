@@ -243,48 +243,133 @@ opens a new context. Only beats that passed the check reach the merge stage.
 
 A shared tick comes from a prescaler, and each open context counts ticks from
 its allocation and from each hit. A context whose count reaches the limit is
-expired. An expired open context is flushed only when a discard-list entry is
-free, at most one per cycle, the lowest-numbered expired context first. A flush
-also waits in a cycle in which the discard list drops a beat or a table flush
-token reaches the merge stage, so the merge stage makes at most one error record
-per cycle. The other expired contexts stay open and can still match until their
-turn. A hit in the cycle of expiry wins over the flush and restarts the count.
-Complete contexts never expire.
+expired. An expired open context is flushed when a discard-list entry is free,
+or when no entry is free and ingress is held because the admission credit of
+section 8 is exhausted. At most one context is flushed per cycle, the
+lowest-numbered expired context first. A flush also waits in a cycle in which a
+beat is dropped as DISCARD or OVERLOAD or a table flush token reaches the merge
+stage, so the merge stage makes at most one error record per cycle. The other
+expired contexts stay open and can still match until their turn. A hit in the
+cycle of expiry wins over the flush and restarts the count. Complete contexts
+never expire.
 
-The tick does not advance while an eligible complete context waits for a
+The shared tick does not advance while an eligible complete context waits for a
 submission slot. The block has then stopped ingress itself, and missing pieces
-cannot enter, so neither the context counts nor the discard entries may age.
+cannot enter, so the context counts may not age. The discard list ages on a
+tick of its own (section 6.3).
 
-A flush frees the context and logs TIMEOUT. Its tag and missing-byte mask move
-to a discard entry, so that the late pieces waiting at the port are dropped
-rather than opening a context that the next doorbell to that line would
-complete. Younger doorbells of its queue then leave.
+A flush frees the context and logs TIMEOUT. When an entry is free, the tag and
+missing-byte mask move to it, so that the late pieces waiting at the port are
+dropped rather than opening a context that the next doorbell to that line
+would complete. A flush without an entry is an overload flush. It lists the
+line in the overload list of section 6.3 instead, or sets the OVERLOAD flag
+when that list is full as well. Younger doorbells of its queue then leave.
 
-6.3 Discard list
-----------------
+The overload flush needs the credit condition. With every entry in use and
+ingress held, the discard tick stops, no entry ages out, and without the
+overload flush no context could be freed, so ingress would never resume. The
+merge stage learns of the held port from credit_hold, a register beside
+tlp_ready that is set while the credit holds the port.
 
-The discard list has 4 entries, each with a valid bit, a tag, a missing-byte
-mask and an aged bit. It is checked before the context match. A beat with an
+6.3 Discard and overload lists
+------------------------------
+
+The discard list has DISCARD_ENTRIES entries, a package parameter set to 4,
+and the overload list below takes the doorbells that find it full. The
+choice rests on the testbench runs flush and late_splice, with the final
+bench and reference model run on each arrangement of the RTL. The following table
+gives the good split doorbells that each arrangement dropped, with its
+synthesized cells and its starting utilization in the outline frozen with
+the RTL, whose project check allows 66% plus or minus one point.
+
+==============================  =====  ===========  ======  =========
+Arrangement                     flush  late_splice  Cells   Start use
+==============================  =====  ===========  ======  =========
+4 entries, flag alone           0      7            80,919  65.9%
+8 entries, flag alone           0      7            83,241  66.9%
+8 entries, list of 16 lines     0      1            85,224  67.6%
+4 entries, list of 16 lines     0      1            82,896  67.1%
+4 entries, list of 8 lines      0      1            83,315  66.8%
+==============================  =====  ===========  ======  =========
+
+late_splice sends one good split doorbell to the listed line on purpose,
+which every arrangement drops. The flag alone drops besides it the six
+split doorbells that follow to other lines. The flush run waits for the
+overload state to clear before its new doorbells. An earlier version that
+did not wait dropped 56 good doorbells with 4 entries and the flag alone,
+and none with 8. Start use is the project check's figure on the power grid
+stage, except for the third row, whose floorplan stopped at its own
+estimate. Only the last two rows drop no split doorbell to another line,
+and only the last fits the check.
+
+Each entry has a valid bit, a tag, an interface number, a missing-byte mask
+and an aged bit. It is checked before the context match. A beat with an
 entry's tag whose bytes all lie in the missing mask is dropped and logged as
 DISCARD, and its bytes are removed from the mask. The entry clears when the
 mask becomes empty. A beat that overlaps bytes the flushed doorbell held clears
-the entry and is handled as usual. An entry is made with aged at 0. At a tick an
-entry with aged at 1 clears and an entry with aged at 0 sets it, so an entry
-lives between one and two tick periods.
+the entry and is handled as usual.
+
+Entries age on a discard tick. A second prescaler counts only the core cycles
+in which tlp_ready is high, and gives a discard tick when it reaches
+PRESCALE + 1 such cycles, as the shared prescaler does. An entry is made with
+aged at 0. At a discard tick an entry with aged at 1 clears and an entry with
+aged at 0 sets it, so an entry lives between one and two periods of un-held
+time. The conditions of section 6.6 give the second piece of a doorbell one
+such period after the first, and the entry is made after the first piece, so a
+piece held at the port cannot outlive its entry.
+
+An overload flush makes no discard entry and lists its line in the overload
+list instead. The list has OVERLOAD_ENTRIES entries, a package parameter set
+to 8, and each entry holds a valid bit, the line tag, the interface number
+and an aged bit. With the pending register of the next paragraph and the
+count read as OVERLOAD.LISTED, the list takes 255 flops and about 265 µm²
+of cell area. A line is listed at most once, so an overload
+flush whose tag is already listed restarts that entry. A beat that does not
+enable all 64 bytes, hits no open context, matches the tag of no discard entry
+and matches a listed tag is dropped, logged as OVERLOAD and counted in
+OVERLOAD.DROPS. It opens no context and clears the aged bit of its entry.
+Listed entries age on the discard tick as discard entries do, so an entry
+lasts at least one period of un-held time after its last restart.
+OVERLOAD.LISTED gives the number of listed lines.
+
+The overload flush is decided late in the merge cycle, so its line is held in
+a pending register for one cycle and enters the list at the next edge. A beat
+at the merge stage in that cycle matches the pending line as it would match a
+listed one, so the late pieces of the flushed doorbell are dropped from the
+first cycle on.
+
+The list drops the late pieces of a flushed doorbell and leaves split
+doorbells to other lines alone, where the OVERLOAD flag alone dropped every
+split doorbell that arrived while it was set.
+
+The OVERLOAD flag is the floor for a pending line that finds the overload list
+full and is not listed already. Only such a line sets the flag, one cycle
+after its overload flush. While the flag is set, every beat that does not
+enable all 64 bytes, hits no open context and matches no discard entry is
+dropped as OVERLOAD, whether or not its tag is listed, and restarts the flag.
+The flag has an aged bit of its own and ages on the discard tick like an
+entry, so it clears at the second discard tick after its last restart. A
+whole-line beat, a beat that hits an open context and a beat that matches a
+discard entry are never dropped as OVERLOAD.
+
+The flag and the beat's full-line flag come from registers, and the tag
+matches of both lists are compares beside the context compare, outside the
+context loop. The OVERLOAD drop therefore adds one gate after the hit to the
+loop of section 6.1, as the miss already has.
 
 6.4 Table flush
 ---------------
 
 When the flush token of section 5 reaches the merge stage, it drops every open
 context whose page (for a page-table write) or interface (for an
-interface-table write) equals the written index, and clears every discard
-entry of that page or interface, which therefore also stores the interface
-number. One TABLE_FLUSH record is logged if any context was dropped, and no
-discard entry is made. Complete
-contexts are not touched and leave normally. A doorbell that passed the check
-under one entry can therefore never be completed and delivered under another,
-and the stored interface number is what lets the token find the contexts of an
-interface.
+interface-table write) equals the written index. It also clears every discard
+entry and every overload-list entry of that page or interface, including a
+pending line, so both lists store the interface number. One TABLE_FLUSH record
+is logged if any context was dropped, no list entry is made and the OVERLOAD
+flag does not change. Complete contexts are not touched and leave normally. A
+doorbell that passed the check under one entry can therefore never be completed
+and delivered under another, and the stored interface number is what lets the
+token find the contexts of an interface.
 
 Pieces of a doorbell that arrive after the write are checked against the new
 entry and, where they pass, open a new context. Software must therefore stop
@@ -293,36 +378,53 @@ the doorbells of a page or interface before it rewrites the entry.
 6.5 Core reset
 --------------
 
-A core reset alone clears the contexts, the discard list and the configuration,
-including the portal enable. Pieces of a doorbell cut by the reset may still be
-waiting in the controller. Every write is dropped as PORTAL_OFF until software
-has stopped the doorbells, let the port drain and set the portal enable again,
-so such a piece cannot open a context that a later doorbell would complete.
+A core reset alone clears the contexts, the discard list, the overload list,
+the OVERLOAD flag and count and the configuration, including the portal enable.
+Pieces of a doorbell cut by the reset may still be waiting in the controller.
+Every write is dropped as PORTAL_OFF until software has stopped the doorbells,
+let the port drain and set the portal enable again, so such a piece cannot open
+a context that a later doorbell would complete.
 
 6.6 Conditions of use and model findings
 -----------------------------------------
 
-The protocol models (Protocol model checks, sections 4 and 5)
-rest on conditions that software and the controller must meet. A doorbell is
-one whole 64-byte write, sent whole or in pieces. Pieces to one line arrive in
-the order they were written. The second piece of a split doorbell arrives
-within one tick period of the first unless tlp_ready holds it. The tick period
-(PRESCALE + 1) is far longer than the pipeline. Software writes a page or
-interface entry that admits a requester only when no doorbell of that
-requester to that page is in flight.
+The protocol models (Protocol model checks, sections 4 and 5) rest on
+conditions that software and the controller must meet. A doorbell is one whole
+64-byte write, sent whole or in pieces. Pieces to one line arrive in the order
+they were written. The second piece of a split doorbell arrives within one tick
+period of un-held time after the first, that is, within PRESCALE + 1 core
+cycles in which tlp_ready is high. The tick period is far longer than the
+pipeline. Software writes a page or interface entry that admits a requester
+only when no doorbell of that requester to that page is in flight.
 
-Under these conditions the models confirm the rules of sections 6 and 7 at
-3 and 4 contexts. They also find two cases that the rules do not cover. With
-every context open and more doorbells expiring than there are discard
-entries, a late half can open a context after its entry has aged out
-(design review R17). The testbench run late_splice shows the same at the
-full size. A candidate rule, an overflow flag with aging frozen while the
-block holds ingress, passes the models at a reduced size but drops new
-split doorbells while the flag is set (Protocol model checks, section 7),
-and no rule is adopted yet. A discard entry outlived a table write of its page, so
-that the new owner's first piece to that line was dropped; the models settle
-that the table token must also clear the discard entries of the written page
-or interface, as section 6.4 now states (R18).
+Under these conditions the models confirmed the rules of sections 6 and 7 at 3
+and 4 contexts before the overload rule was added. They also found two cases
+that the earlier rules did not cover. With every context open and more
+doorbells expiring than there are discard entries, a late half could open a
+context after its entry had aged out, and the next doorbell to that line
+completed it (design review R17). The testbench run late_splice showed four
+such spliced lines at the full size. The adopted rule is the discard tick, the
+overload flush, the overload list and the OVERLOAD flag of sections 6.2 and
+6.3.
+
+The rule has one named overload case. Every overload flush needs every
+context taken, so that ingress is held for credit, with every discard entry in
+use when a context expires. A good doorbell can then be dropped as OVERLOAD in
+two ways only. Its line may be listed, because an overload flush freed a
+doorbell to that line within the last one to two discard periods, and the
+doorbell arrives split. Or the OVERLOAD flag may be set, which needs all 16
+entries of the overload list in use when a further overload flush frees a
+doorbell to another line. Each drop restarts its entry, and also the flag
+while it is set, so split doorbells that keep arriving less than one discard
+period apart to a listed line, or to any line while the flag is set, are all
+dropped until they pause. Under the stall of design review R11 (submission
+buffer full, shared tick frozen) no context expires, so no line is listed, the
+flag never sets and no good doorbell is dropped.
+
+A discard entry outlived a table write of its page, so that the new owner's
+first piece to that line was dropped. The models settle that the table token
+must also clear the discard entries of the written page or interface, as
+section 6.4 now states (R18).
 
 7 Ordering
 ==========
@@ -751,24 +853,27 @@ only, so about one cell in five is an inverter that keeps a register's
 polarity, and because the merge loop and the matrices are built as parallel
 logic for one cycle. The discard entries later gained the interface number
 (design review R18), which brought the netlist to 80,205 cells and
-19,640 µm². The breakdown by unit of that netlist is given in the following
-table.
+19,640 µm². The overload rule of section 6.6 (design review R17) added 55
+registers and brought it to 80,923 cells and 19,644 µm². Eight discard entries
+then brought it to 83,241 cells and 19,943 µm², and the overload list of
+section 6.3 added 480 registers and brought it to 85,224 cells and 20,303 µm².
+The breakdown by unit of that netlist is given in the following table.
 
 ==============================  ======  ===========
 Unit                            Cells   Area (µm²)
 ==============================  ======  ===========
-Ingress                          4,417      757
-Lookup (with PT and IT macros)   4,470    4,836
-Reassembly (merge loop)         19,938    3,299
-Discard list                     4,174      544
-Timeout                          1,862      241
-Ordering                        12,509    1,910
+Ingress                          4,430      757
+Lookup (with PT and IT macros)   4,426    4,833
+Reassembly (merge loop)         19,593    3,273
+Discard and overload lists       8,060    1,102
+Timeout                          1,953      253
+Ordering                        12,592    1,906
 RA (8 macros)                      637    1,865
-Submission write side            5,068      742
-Submission read side             6,291      965
-Control                          5,344      850
-Glue and other                  15,495    3,632
-Total                           80,205   19,640
+Submission write side            5,069      742
+Submission read side             6,305      968
+Control                          5,574      873
+Glue and other                  16,585    3,732
+Total                           85,224   20,303
 ==============================  ======  ===========
 
 Glue holds the core's own registers and selects that lie outside its

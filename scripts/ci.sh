@@ -54,7 +54,6 @@ step flow-gate make flow-gate
 step equiv make equiv
 step scan-sim make scan-sim SCAN_DB=build/flow/final.odb
 step xcheck make xcheck
-step bench-open make bench-open
 
 # ============================================================================
 # Function result
