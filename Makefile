@@ -39,7 +39,7 @@ stamp_inputs.floorplan := $(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl
 stamp_inputs.scan      := $(FLOW_BUILD)/floorplan.stamp flow/settings.tcl flow/scan_swap.tcl
 stamp_inputs.pdn       := $(FLOW_BUILD)/scan.stamp flow/settings.tcl flow/pdn.tcl
 stamp_inputs.place     := $(FLOW_BUILD)/pdn.stamp $(SDC) flow/settings.tcl flow/place.tcl \
-                          flow/scan_stitch.tcl
+                          flow/scan_stitch.tcl flow/test_controls.tcl
 stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts.tcl \
                           flow/cts_common.tcl $(FLOW_BUILD)/skew_targets.csv
 stamp_inputs.route     := $(FLOW_BUILD)/cts.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts_common.tcl \

@@ -684,6 +684,26 @@ borrowed at a latch (How Time Borrowed at a Latch Reduces the Next Stage's
 Slack, an article in Korean, the section on why the next stage can fail while
 the latch is still open), which is why each row above names both stages.
 
+11.4 Test control trees
+-----------------------
+
+scan_en reaches the scan enable of every flop, 18,618 pins in the netlist
+of the overload rule, and test_mode reaches the three test clock multiplexers.
+Neither is timed in a sign-off mode, since case analysis holds both, but both
+carry the 320 ps slew limit at every pin. Repair that works to the limit leaves a tree
+at the limit, and the layout of run r12 read 318.8 ps at a scan enable pin.
+Each control therefore gets a tree of its own, built at placement by location
+and then kept from repair, with a slew target of 160 ps at SS on the placement
+estimate.
+
+The target is half the limit. It covers the step from the placement estimate
+to extracted wires, which is largest where the router carries a net round a
+macro column, the buffer moves of legalization and the ECO, and the change of
+the cells' drive between the estimate and the extracted load. A leaf buffer
+(BUFx4f) drives at most 24 scan enable pins, which keeps its own wire short,
+and each trunk buffer (BUFx8) drives at most 12 buffers of the level below.
+test_mode has only six loads, which its port buffer drives.
+
 12 Floorplan
 ============
 

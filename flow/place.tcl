@@ -27,6 +27,23 @@ global_placement -density $place_density -overflow $stitch_overflow
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ============================================================================
+# Test control trees
+# ============================================================================
+
+# The trees are built on the coarse placement, before timed placement and
+# repair buffer these nets for the limit alone. The net from the port to the
+# top of each tree stays free for its port buffer.
+source [file join [file dirname [info script]] test_controls.tcl]
+set control_trees {}
+foreach port {scan_en test_mode} {
+    set tree [build_control_tree $port]
+    dict set control_trees $port $tree
+    foreach inst $tree {
+        set_dont_touch [get_full_name [get_nets -of_objects [get_pins [$inst getName]/Y]]]
+    }
+}
+
+# ============================================================================
 # Timed placement
 # ============================================================================
 
@@ -76,6 +93,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "port buffers inserted beside buffer_ports: $added_port_buffers"
 
 repair_design
+set control_slews {}
+dict for {port tree} $control_trees {
+    dict set control_slews $port [control_tree_slew $port $tree]
+}
 set_case_analysis 0 $test_controls
 detailed_placement
 improve_placement
@@ -139,6 +160,11 @@ puts $report [format "%-24s %10.2f %%" "utilization" [expr {100 * ($cell_area + 
 puts $report ""
 dict for {vt count} $vt_count {
     puts $report [format "%-24s %10d cells" "threshold $vt" $count]
+}
+puts $report ""
+dict for {port tree} $control_trees {
+    puts $report [format "%-24s %10d buffers, worst slew %5.1f ps, target %d ps" "tree of $port" \
+        [llength $tree] [dict get $control_slews $port] $control_slew_target]
 }
 close $report
 
