@@ -48,7 +48,8 @@ stamp_inputs.eco       := $(FLOW_BUILD)/route.stamp $(SDC) $(FLOW_SDC) flow/sett
                           flow/route_common.tcl flow/eco.tcl
 stamp_inputs.fill      := $(FLOW_BUILD)/eco.stamp flow/settings.tcl flow/route_common.tcl flow/fill.tcl
 stamp_inputs.final     := $(FLOW_BUILD)/fill.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
-                          flow/route_common.tcl flow/final.tcl scripts/slack_report.tcl
+                          flow/route_common.tcl flow/final.tcl scripts/slack_report.tcl \
+                          constraints/mpd_shift.sdc
 stamp_inputs.gds       := $(FLOW_BUILD)/final.stamp scripts/gds_merge.py
 
 $(FLOW_BUILD)/%.stamp: FORCE
@@ -113,18 +114,20 @@ $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/eco.stamp
 $(FLOW_BUILD)/8_fill.odb: $(FLOW_BUILD)/fill.stamp
 	$(call run_stage,8_fill,fill.tcl)
 
-# Slack is reported in one session a corner, so that the corners' clock
-# latencies never mix.
+# Slack is reported in one session a corner and mode, so that the corners'
+# clock latencies never mix.
 define run_slack_report
-	@if ! SLACK_CORNER=$(1) $(PNR) $(PNR_FLAGS) scripts/slack_report.tcl \
-	    > $(FLOW_BUILD)/logs/slack_report_$(1).log 2>&1; then \
-	    tail -n 30 $(FLOW_BUILD)/logs/slack_report_$(1).log; exit 1; fi
+	@if ! SLACK_CORNER=$(1) SLACK_MODE=$(2) $(PNR) $(PNR_FLAGS) scripts/slack_report.tcl \
+	    > $(FLOW_BUILD)/logs/slack_report_$(2)_$(1).log 2>&1; then \
+	    tail -n 30 $(FLOW_BUILD)/logs/slack_report_$(2)_$(1).log; exit 1; fi
 endef
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
 	$(call run_stage,final,final.tcl)
-	$(call run_slack_report,ss)
-	$(call run_slack_report,ff)
+	$(call run_slack_report,ss,func)
+	$(call run_slack_report,ff,func)
+	$(call run_slack_report,ss,shift)
+	$(call run_slack_report,ff,shift)
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan:      $(FLOW_BUILD)/2_scan.odb

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] cts_common.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 
+# Repairs read the flow constraints, which hold the functional and the shift
+# paths together, so that a late change leaves no shift hold miss behind.
+set ::env(SDC) $flow_sdc
 read_routed_design {ss ff} $build_dir/6_route.odb
 set block [ord::get_db_block]
 
@@ -167,9 +170,12 @@ if {$setup < $setup_margin} {
 }
 
 # Hold repair can leave a few ends (RSZ-0064). Each one left below the floor
-# gets a buffer of its own in front of its pin.
+# gets a buffer of its own in front of its pin. The repair aims past the
+# routing stage's margin, because the nets routed again after it gave back
+# up to 4 ps of shift hold at the fast corner.
+set eco_hold_margin 10.0
 if {$hold < $hold_floor} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     set inserted 0
     foreach end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count $hold_inserts \
             -endpoint_path_count 1] {
