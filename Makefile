@@ -279,6 +279,76 @@ clock-report-bad: $(CLOCK_DB)
 	@echo "clock-report rejects the moved offset"
 
 # ============================================================================
+# Risk report
+# ============================================================================
+
+.PHONY: risk-report risk-report-bad risk-doc
+
+RISK_DIR := build/risk
+RISK_RUN ?=
+
+# The final database is read as it stands, one session a corner, and the flow
+# is never started from here. The summary fails on a missing or unreadable
+# figure.
+risk-report:
+	@test -f $(FLOW_BUILD)/final.odb || { echo "risk-report: no $(FLOW_BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(RISK_DIR)
+	@for corner in ss ff; do \
+	    rm -f $(RISK_DIR)/risk_$$corner.txt; \
+	    RISK_CORNER=$$corner RISK_OUT=$(RISK_DIR)/risk_$$corner.txt \
+	        $(PNR) $(PNR_FLAGS) scripts/risk_report.tcl > $(RISK_DIR)/risk_$$corner.log 2>&1 || \
+	        { tail -n 20 $(RISK_DIR)/risk_$$corner.log; rm -f $(RISK_DIR)/risk_$$corner.txt; exit 1; }; \
+	done
+	python3 scripts/risk_table.py summary $(RISK_DIR)/risk_ss.txt $(RISK_DIR)/risk_ff.txt > $(RISK_DIR)/summary.txt
+	@cat $(RISK_DIR)/summary.txt
+
+# A copy of the slow report without the merge loop must fail the summary.
+risk-report-bad:
+	@mkdir -p $(RISK_DIR)/bad
+	grep -v '^merge\.' $(RISK_DIR)/risk_ss.txt > $(RISK_DIR)/bad/risk_ss.txt
+	@if python3 scripts/risk_table.py summary $(RISK_DIR)/bad/risk_ss.txt $(RISK_DIR)/risk_ff.txt \
+	    > $(RISK_DIR)/bad/summary.log 2>&1; then echo "risk-report passed a report without the merge loop"; exit 1; fi
+	@cat $(RISK_DIR)/bad/summary.log
+	@echo "risk-report rejects the report without the merge loop"
+
+# The tables of the specification's section on the known risks and the
+# reasons of the skew schedule are written from the two reports, naming the
+# run whose layout they timed (RISK_RUN=r12).
+risk-doc:
+	@test -n "$(RISK_RUN)" || { echo "risk-doc: name the run of the layout, such as RISK_RUN=r12"; exit 1; }
+	python3 scripts/risk_table.py doc $(RISK_DIR)/risk_ss.txt $(RISK_DIR)/risk_ff.txt --run $(RISK_RUN) \
+	    --spec doc/spec.rst --schedule $(SKEW_SCHEDULE)
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+.PHONY: hold-buffers
+
+HOLDBUF_DIR     := build/holdbuf
+HOLDBUF_DB      ?= $(FLOW_BUILD)/final.odb
+HOLDBUF_OFFSETS ?= 10 20 30 40
+
+# The cause of each hold buffer of a routed database. Hold is timed at FF
+# and setup at SS, one session a corner and mode, and the database is only
+# read.
+hold-buffers:
+	@test -f $(HOLDBUF_DB) || { echo "hold-buffers: no $(HOLDBUF_DB)"; exit 1; }
+	@mkdir -p $(HOLDBUF_DIR)
+	@for session in ff_func ff_shift ss_func ss_shift; do \
+	    rm -f $(HOLDBUF_DIR)/$$session.txt; \
+	    HOLDBUF_STEP=time HOLDBUF_CORNER=$${session%_*} HOLDBUF_MODE=$${session#*_} HOLDBUF_DB=$(HOLDBUF_DB) \
+	        HOLDBUF_OUT=$(HOLDBUF_DIR)/$$session.txt $(PNR) $(PNR_FLAGS) scripts/hold_buffers.tcl \
+	        > $(HOLDBUF_DIR)/$$session.log 2>&1 || \
+	        { tail -n 20 $(HOLDBUF_DIR)/$$session.log; rm -f $(HOLDBUF_DIR)/$$session.txt; exit 1; }; \
+	done
+	@rm -f $(HOLDBUF_DIR)/table.txt $(HOLDBUF_DIR)/summary.txt
+	@HOLDBUF_STEP=table HOLDBUF_DIR=$(HOLDBUF_DIR) HOLDBUF_OFFSETS="$(HOLDBUF_OFFSETS)" \
+	    $(PNR) $(PNR_FLAGS) scripts/hold_buffers.tcl > $(HOLDBUF_DIR)/table.log 2>&1 || \
+	    { tail -n 20 $(HOLDBUF_DIR)/table.log; exit 1; }
+	@cat $(HOLDBUF_DIR)/summary.txt
+
+# ============================================================================
 # Flow gate
 # ============================================================================
 
