@@ -587,6 +587,180 @@ xcheck-bad: $(RTL_FILES) $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv 
 	@echo "xcheck rejects the RTL without the error log reset"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: handoff handoff-commit handoff-check handoff-check-bad
+
+HANDOFF_DIR       := build/handoff
+HANDOFF_CHECK     := $(HANDOFF_DIR)/check
+HANDOFF_CORNERS   := ss tt ff
+HANDOFF_SDC       := $(HANDOFF_DIR)/mpd_func.sdc
+HANDOFF_TOP       := tests/handoff/mpd_top.v
+HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),mpd_$(corner).lib)
+HANDOFF_LAYOUT    := $(addprefix $(HANDOFF_DIR)/,mpd.lef mpd.v mpd_pg.v mpd_scan.txt)
+HANDOFF_VIEWS     := $(HANDOFF_LAYOUT) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBS) mpd.gds mpd.spef \
+                     mpd_func.sdc mpd_shift.sdc skew_schedule.csv)
+HANDOFF_COMMITTED := mpd.lef $(HANDOFF_LIBS)
+
+# The views read build/flow as it stands and never start a flow stage, so
+# make gds comes first. A stamp holds a hash of the routed files.
+handoff_inputs.routed := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+handoff_inputs.gds    := $(FLOW_BUILD)/final.gds
+
+$(HANDOFF_DIR)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR)"; sha256sum $(handoff_inputs.$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run_handoff,NAME,ENVIRONMENT,SCRIPT)
+define run_handoff
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@start=$$(date +%s); \
+	if ! HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) $(2) \
+	    $(PNR) $(PNR_FLAGS) scripts/$(3) > $(HANDOFF_DIR)/logs/$(1).log 2>&1; then \
+	    tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; fi; \
+	echo "handoff $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/mpd.gds: $(HANDOFF_DIR)/gds.stamp
+	cp $(FLOW_BUILD)/final.gds $@
+
+$(HANDOFF_DIR)/mpd.spef: $(HANDOFF_DIR)/routed.stamp
+	cp $(FLOW_BUILD)/final.spef $@
+
+$(HANDOFF_DIR)/mpd_func.sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/mpd_shift.sdc: constraints/mpd_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/skew_schedule.csv: $(SKEW_SCHEDULE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_DIR)/routed.stamp $(HANDOFF_SDC) scripts/handoff_views.tcl scripts/handoff_common.tcl
+	$(call run_handoff,views,HANDOFF_CORNER=ss SDC=$(HANDOFF_SDC),handoff_views.tcl)
+
+# The models take the functional constraints without their driving cells,
+# which the model would count into every arc from a clock pin.
+$(HANDOFF_DIR)/model/mpd_func.sdc: $(HANDOFF_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -n set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
+
+$(HANDOFF_DIR)/mpd_%.lib: $(HANDOFF_DIR)/routed.stamp $(HANDOFF_DIR)/model/mpd_func.sdc \
+                          scripts/handoff_model.tcl scripts/handoff_common.tcl
+	$(call run_handoff,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/mpd_func.sdc HANDOFF_OUT=$@,handoff_model.tcl)
+
+# Only the abstract and the models are committed, and only after the check.
+handoff-commit: handoff-check
+	@mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
+
+# ============================================================================
+# Hand-off check
+# ============================================================================
+
+# Each model and the abstract stand for the block in an empty top, under the
+# functional constraints with port delays fixed against the clock pins.
+# The flat block is timed with the same delays, one session a corner, and
+# every port of a group must agree within the tolerance. The models
+# interpolate tables over slew and load and lump each pin's wire, which
+# moved no port by more than 1.2 ps on this layout. A driving cell in the
+# model moved every clock arc by 25 ps, and mixed corners by hundreds.
+HANDOFF_CHECK_CORNERS := ss tt ff
+HANDOFF_TOLERANCE     := 3.0
+
+# The reset pins' bound ignores clock latency, which the models have folded
+# into their check arcs, so the views read that setup slack too high.
+HANDOFF_LISTED        := rst_in:setup
+
+handoff_flat_inputs := $(HANDOFF_DIR)/routed.stamp $(HANDOFF_DIR)/mpd.spef $(HANDOFF_SDC) \
+                       scripts/handoff_flat.tcl scripts/handoff_common.tcl
+
+$(HANDOFF_CHECK)/flat_%.txt $(HANDOFF_CHECK)/budgets_%.sdc: $(handoff_flat_inputs)
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call run_handoff,flat_$*,HANDOFF_CORNER=$* HANDOFF_BUDGETS=absolute SDC=$(HANDOFF_SDC) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/mpd.spef HANDOFF_RESULTS=$(HANDOFF_CHECK)/flat_$*.txt \
+	    HANDOFF_BUDGET_FILE=$(HANDOFF_CHECK)/budgets_$*.sdc,handoff_flat.tcl)
+
+$(HANDOFF_CHECK)/reference_%.txt: $(handoff_flat_inputs)
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call run_handoff,reference_$*,HANDOFF_CORNER=$* HANDOFF_BUDGETS=reference SDC=$(HANDOFF_SDC) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/mpd.spef HANDOFF_RESULTS=$@,handoff_flat.tcl)
+
+# $(call run_top,CORNER,LIBERTY,RESULTS,LOG)
+define run_top
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CORNER=$(1) HANDOFF_LIB=$(2) \
+	    HANDOFF_LEF=$(HANDOFF_DIR)/mpd.lef HANDOFF_TOP=$(HANDOFF_TOP) SDC=$(HANDOFF_SDC) \
+	    HANDOFF_BUDGET_FILE=$(HANDOFF_CHECK)/budgets_$(1).sdc HANDOFF_FLAT=$(HANDOFF_CHECK)/flat_$(1).txt \
+	    HANDOFF_REFERENCE=$(HANDOFF_CHECK)/reference_$(1).txt HANDOFF_RESULTS=$(3) \
+	    HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_LISTED="$(HANDOFF_LISTED)" \
+	    $(PNR) $(PNR_FLAGS) scripts/handoff_top.tcl > $(4) 2>&1
+endef
+
+# $(call show_session,LOG): its verdict lines, and its end where it stopped
+define show_session
+	grep -E "^(PASS|FAIL|MISS|INFO)" $(1); \
+	grep -qE "^handoff_[a-z]+: all checks passed" $(1) || { failed=1; tail -n 3 $(1); }
+endef
+
+# The chains are traced again in the netlist, by the project's own tracer.
+$(HANDOFF_CHECK)/chains.txt: $(HANDOFF_DIR)/mpd.v scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_chains.tcl $< $@ > $(HANDOFF_CHECK)/chains.log 2>&1 || { cat $(HANDOFF_CHECK)/chains.log; exit 1; }
+
+handoff-check: handoff $(HANDOFF_CHECK)/chains.txt $(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+                   $(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/reference_$(corner).txt)
+	@failed=0; start=$$(date +%s); \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_LEF=$(HANDOFF_DIR)/mpd.lef \
+	    $(PNR) $(PNR_FLAGS) scripts/handoff_lef.tcl > $(HANDOFF_CHECK)/lef.log 2>&1; \
+	$(call show_session,$(HANDOFF_CHECK)/lef.log); \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CHAINS=$(HANDOFF_CHECK)/chains.txt \
+	    $(PNR) $(PNR_FLAGS) scripts/handoff_netlist.tcl > $(HANDOFF_CHECK)/netlist.log 2>&1; \
+	$(call show_session,$(HANDOFF_CHECK)/netlist.log); \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    $(call run_top,$$corner,$(HANDOFF_DIR)/mpd_$$corner.lib,$(HANDOFF_CHECK)/top_$$corner.txt,$(HANDOFF_CHECK)/top_$$corner.log); \
+	    $(call show_session,$(HANDOFF_CHECK)/top_$$corner.log); \
+	done; \
+	echo "handoff-check took $$(( $$(date +%s) - start )) s"; \
+	exit $$failed
+
+# Three damaged copies must each fail: the slow model without the late
+# clock-to-output arc of one submission output, the abstract with one pin
+# moved, and the scan description with one chain a flop short.
+HANDOFF_BAD     := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_PIN := sq_data[100]
+
+handoff-check-bad: handoff $(HANDOFF_CHECK)/chains.txt $(HANDOFF_CHECK)/flat_ss.txt $(HANDOFF_CHECK)/reference_ss.txt
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	tclsh tests/handoff/drop_arc.tcl $(HANDOFF_DIR)/mpd_ss.lib '$(HANDOFF_BAD_PIN)' $(HANDOFF_BAD)/mpd_ss.lib
+	@if $(call run_top,ss,$(HANDOFF_BAD)/mpd_ss.lib,$(HANDOFF_BAD)/top_ss.txt,$(HANDOFF_BAD)/top_ss.log); then \
+	    echo "handoff-check passed a model without an arc"; exit 1; fi
+	@grep -E "^FAIL" $(HANDOFF_BAD)/top_ss.log || { tail -n 20 $(HANDOFF_BAD)/top_ss.log; exit 1; }
+	@grep -E "^FAIL ss setup sq_out " $(HANDOFF_BAD)/top_ss.log | grep -qF "at $(HANDOFF_BAD_PIN) " || \
+	    { echo "handoff-check-bad: the miss is not at $(HANDOFF_BAD_PIN)"; exit 1; }
+	tclsh tests/handoff/damage_view.tcl lef $(HANDOFF_DIR)/mpd.lef $(HANDOFF_BAD)/mpd.lef
+	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_LEF=$(HANDOFF_BAD)/mpd.lef \
+	    $(PNR) $(PNR_FLAGS) scripts/handoff_lef.tcl > $(HANDOFF_BAD)/lef.log 2>&1; then \
+	    echo "handoff-check passed an abstract with a moved pin"; exit 1; fi
+	@grep -E "^FAIL lef: .* apb_clk has other shapes" $(HANDOFF_BAD)/lef.log || { tail -n 20 $(HANDOFF_BAD)/lef.log; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)/scan
+	tclsh tests/handoff/damage_view.tcl scan $(HANDOFF_DIR)/mpd_scan.txt $(HANDOFF_BAD)/scan/mpd_scan.txt
+	@cp $(HANDOFF_DIR)/mpd_pg.v $(HANDOFF_DIR)/mpd_shift.sdc $(HANDOFF_BAD)/scan/
+	@if HANDOFF_DIR=$(HANDOFF_BAD)/scan HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CHAINS=$(HANDOFF_CHECK)/chains.txt \
+	    $(PNR) $(PNR_FLAGS) scripts/handoff_netlist.tcl > $(HANDOFF_BAD)/scan.log 2>&1; then \
+	    echo "handoff-check passed a scan description with a short chain"; exit 1; fi
+	@grep -E "^FAIL scan: .* differing at scan_in" $(HANDOFF_BAD)/scan.log || { tail -n 20 $(HANDOFF_BAD)/scan.log; exit 1; }
+	@echo "handoff-check rejects the model without the arc of $(HANDOFF_BAD_PIN), the moved pin and the short chain"
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -610,12 +784,13 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf build/synth $(FLOW_BUILD)
+	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR)
 	$(MAKE) gds
+	$(MAKE) handoff
 	@failed=0; \
 	signoff run signoff/mpd.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb || failed=1; \
-	for check in check-floorplan flow-gate equiv xcheck; do $(MAKE) $$check || failed=1; done; \
+	for check in check-floorplan flow-gate equiv xcheck handoff-check; do $(MAKE) $$check || failed=1; done; \
 	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb || failed=1; \
 	exit $$failed
 

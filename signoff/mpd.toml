@@ -210,3 +210,17 @@ names = [
     "apb_penable"
 ]
 reason = "ignored TLP header and prefix fields, and apb_penable, which the slave does not need"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The abstract and the timing models are committed. make handoff writes them
+# from the routed database, and make handoff-commit copies them here.
+[[rebuilt]]
+committed = "handoff/mpd.lef"
+built = "build/handoff/mpd.lef"
+
+[[rebuilt]]
+committed = "handoff/mpd_*.lib"
+built = "build/handoff/mpd_*.lib"
