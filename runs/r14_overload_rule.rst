@@ -70,6 +70,16 @@ rippled through the carry chain. The level less one now comes from a
 subtractor of its own against the incremented read pointer, and sq_ready
 only selects between the two.
 
+The trial layout of the overload-rule netlist then read +6.2 ps of
+functional setup at SS from sq_ready to ``u_sb.u_read.stage_valid[2]``, with
+three hold buffers on the sq_ready trunk (88 ps at SS, from the shift-mode
+hold of the port) and seven cells after it. The stage count subtracted the
+pop before its comparisons. The entries held without a pop are now counted
+from registers alone, and a pop shifts that pattern down by one, so sq_ready
+again only selects. The assertion a_stage_fill keeps the count at three or
+fewer, where the shift equals the old subtraction. The bench passes all
+twelve runs on the change.
+
 Not yet done
 ============
 
