@@ -643,8 +643,11 @@ $(HANDOFF_DIR)/skew_schedule.csv: $(SKEW_SCHEDULE)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The tool's own stamp line is dropped from the committed views, which carry
+# the project's header instead.
 $(HANDOFF_LAYOUT) &: $(HANDOFF_DIR)/routed.stamp $(HANDOFF_SDC) scripts/handoff_views.tcl scripts/handoff_common.tcl
 	$(call run_handoff,views,HANDOFF_CORNER=ss SDC=$(HANDOFF_SDC),handoff_views.tcl)
+	sed -i '/generated-by: /d' $(HANDOFF_DIR)/mpd.lef
 
 # The models take the functional constraints without their driving cells,
 # which the model would count into every arc from a clock pin.
@@ -656,6 +659,7 @@ $(HANDOFF_DIR)/model/mpd_func.sdc: $(HANDOFF_SDC)
 $(HANDOFF_DIR)/mpd_%.lib: $(HANDOFF_DIR)/routed.stamp $(HANDOFF_DIR)/model/mpd_func.sdc \
                           scripts/handoff_model.tcl scripts/handoff_common.tcl
 	$(call run_handoff,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/mpd_func.sdc HANDOFF_OUT=$@,handoff_model.tcl)
+	sed -i '/generated-by: /d' $@
 
 # Only the abstract and the models are committed, and only after the check.
 handoff-commit: handoff-check
