@@ -224,3 +224,96 @@ built = "build/handoff/mpd.lef"
 [[rebuilt]]
 committed = "handoff/mpd_*.lib"
 built = "build/handoff/mpd_*.lib"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Each patch undoes the fix of one high finding of the design review, and the
+# bench must fail on it. A fault costs about three minutes, most of it the
+# bench's build, so only the two flush rules run by default and the rest at a
+# release. R8 has no entry, because its clock offsets and hold at FF are
+# judged by timing and the clock report, which no simulation sees.
+
+# R1 offer register
+[[fault]]
+patch = "tests/faults/offer_taken_context.patch"
+fails = "bench"
+release = true
+
+# R2 unregistered sq_ready
+[[fault]]
+patch = "tests/faults/sq_ready_registered.patch"
+fails = "bench"
+release = true
+
+# R3 page entry read-modify-write
+[[fault]]
+patch = "tests/faults/page_write_whole_word.patch"
+fails = "bench"
+release = true
+
+# R4 slot credit
+[[fault]]
+patch = "tests/faults/slot_credit_in_flight.patch"
+fails = "bench"
+release = true
+
+# R5 write pointer kept through a core reset
+[[fault]]
+patch = "tests/faults/core_reset_clears_wptr.patch"
+fails = "bench"
+release = true
+
+# R6 discard list
+[[fault]]
+patch = "tests/faults/no_discard_drop.patch"
+fails = "bench"
+release = true
+
+# R7 core reset notice on apb_clk
+[[fault]]
+patch = "tests/faults/no_core_reset_notice.patch"
+fails = "bench"
+release = true
+
+# R11 tick frozen behind a full buffer
+[[fault]]
+patch = "tests/faults/tick_not_frozen.patch"
+fails = "bench"
+release = true
+
+# R12 table flush token
+[[fault]]
+patch = "tests/faults/no_table_flush.patch"
+fails = "bench"
+release = true
+
+# R13 pointer clear handshake
+[[fault]]
+patch = "tests/faults/qe_clear_in_reset_only.patch"
+fails = "bench"
+release = true
+
+# R14 flush into a free discard entry
+[[fault]]
+patch = "tests/faults/flush_without_entry.patch"
+fails = "bench"
+
+# R15 portal enable cleared by a core reset
+[[fault]]
+patch = "tests/faults/portal_kept_on_reset.patch"
+fails = "bench"
+release = true
+
+# R16 number of contexts
+[[fault]]
+patch = "tests/faults/contexts_48.patch"
+fails = "bench"
+release = true
+
+# R17 discard tick and overload flush. With the overload flush kept, entries
+# on the shared tick fail no run, so the patch takes both back.
+[[fault]]
+patch = "tests/faults/no_overload_rule.patch"
+fails = "bench"
