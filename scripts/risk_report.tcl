@@ -202,6 +202,13 @@ proc walk_tree {pin depth origin} {
     set net [get_nets -of_objects $pin]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {![llength $loads]} {
+        # An output port buffer ends the tree at its port.
+        if {[llength [get_ports -quiet -of_objects $net]]} {
+            lassign $origin x0 y0
+            lassign [cell_origin [get_property $pin instance]] x y
+            dict lappend tree leaves [list $depth [expr {abs($x - $x0) + abs($y - $y0)}]]
+            return
+        }
         error "[get_full_name $pin] drives no load"
     }
     if {[llength $loads] > [dict get $tree fanout]} {
