@@ -99,14 +99,12 @@ R16  44 split doorbells are open among 48 contexts,  high      No change to the 
      is still charged a context, so only about                 contexts, so the 48 open contexts at full rate
      three beats enter in five cycles, and none                need NUM_CONTEXTS of at least 55, and throughput
      enters at 47 open.                                        is measured with NUM_CONTEXTS - 7 contexts open.
-R17  Every context is open, more doorbells expire    high      Open. The model of the messages keeps the case      make -C formal open,
-     than there are discard entries, and a whole               (formal, open case); freezing the list's aging      make bench-open
-     doorbell waits at the port ahead of their late            while a beat is held never drains, and one entry    (+test=late_splice),
-     halves. Two ticks age out an entry while its              for each context still lets the piece through.      make -C formal
-     half still waits, and the half opens a context            An overflow flag with frozen aging passes the       candidate
-     that the next doorbell to the line completes.             models at a reduced size but drops new split
-                                                               doorbells while set, so it is not adopted. The
-                                                               bench run fails with four spliced lines.
+R17  Every context is open, more doorbells expire    high      Fixed. Discard entries age on a tick that counts    +test=late_splice,
+     than there are discard entries, and a whole               only cycles with tlp_ready high; an expired         +test=stall (no good
+     doorbell waits at the port ahead of their late            context that finds no entry while the credit        doorbell dropped),
+     halves. Two ticks age out an entry while its              holds the port is flushed and its line listed in    make -C formal,
+     half still waits, and the half opens a context            an overload list of 8 line tags, whose split        fault no_overload_rule
+     that the next doorbell to the line completes.             beats are dropped as OVERLOAD (r14).
 R18  A discard entry outlives a table write of its   medium    Fixed. The table token also clears the discard      make -C formal old
      page, so the new owner's doorbell to that line            entries of the written page or interface, as the    (token_keeps_entry),
      is dropped as a late piece.                               models settle; entries store the interface.         +test=flush
@@ -114,4 +112,38 @@ R18  A discard entry outlives a table write of its   medium    Fixed. The table 
 
 R16 is closed with NUM_CONTEXTS at 56, which keeps 49 contexts open at full
 rate. R17 and R18 were found by the protocol models after the review.
+
+2 Closure after the RTL freeze
+==============================
+
+After the first signed-off layout (r12) the open case R17, the flow gate's
+pending row and several figures that stood at their bar were closed at their
+causes. Each item is listed in the following table with what was done and the
+test or run that shows it.
+
+===  ==============================================  ==================================================  ==========================
+ID   Item                                            Outcome                                             Test or run
+===  ==============================================  ==================================================  ==========================
+C1   Spliced lines of R17                            Fixed by the overload rule (R17). Of five           +test=late_splice,
+                                                     arrangements measured, 4 discard entries with an    +test=stall, r14,
+                                                     8-line overload list drop no split doorbell to      fault no_overload_rule
+                                                     another line and fit the utilization check.
+C2   46 unconstrained endpoints at the flow gate     Fixed in the constraints: reset pins launched on    make flow-gate,
+                                                     their own clock, scan inputs on core_clk; the 27    make flow-gate-bad
+                                                     unread inputs are checked against the allow-list.
+C3   Nets detoured round the lookup columns          Fixed at the cause: columns 30.24 µm below the      r13, make route-detours
+                                                     north edge and sparser M6 straps over the tables;
+                                                     detour ratio 5.16 to 2.90 at global route, slew
+                                                     misses 108 to 0.
+C4   ECO repaired functional constraints only        Fixed: the ECO reads the flow constraints of both   r14 trial layouts, r16
+                                                     modes and aims hold at 10 ps; slack is reported
+                                                     per mode and corner.
+C5   Margins at their bar (slew on scan_en, setup    scan_en tree with a 160 ps target; sq_ready only    r14, r15, r16
+     from sq_ready, hold at FF, hold buffers)        selects (level and stage count); hold and hold
+                                                     buffers traced to their causes (r15).
+C6   Mutant survivor 0 fires an RTL assertion        make bench fails a run on any simulator error       make bench-bad
+                                                     line; sign-off's mutant runs read the RTL without
+                                                     assertions, so the survivor stays listed there.
+===  ==============================================  ==================================================  ==========================
+
 

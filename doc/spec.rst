@@ -872,7 +872,8 @@ Region                    Place                           Content
 ========================  ==============================  ================================================================
 Ingress                   west band, 22 µm wide           port registers, decode, lane rotation, beat delay registers
 Lookup                    north-west, three 84 µm         PT, IT, entry select, checks, with the pins facing shared
-                          columns at the north edge       channels
+                          columns 30.24 µm below the      channels
+                          north edge
 Contexts                  centre, including under the     context registers, merge loop, age and same-queue matrices,
                           lookup columns                  ordering
 RA                        centre-east, two columns of     RA write and read registers in the channel
@@ -898,6 +899,15 @@ about 50 × 41 = 2,050 µm² under the lookup columns, 7,450 µm² in all, which
 and beat flops are larger than the average cell. Densities are checked at the
 first placement, and the region widths move with them.
 
+The lookup columns stood flush with the north edge until run r13. Over a
+macro M6 is the only layer that runs east to west, so nets between the
+ingress band, the lookup channel and the centre had to go round the south
+end of the columns, 84 µm down and back, and the global route crowded the
+north-west corner. With the columns 30.24 µm below the north edge, those
+nets pass north of them, and the tables' own macro grid keeps six M6 straps
+of fifteen over each column (section 13). The RA and SB columns stay flush
+with the north edge.
+
 12.3 Macros and pins
 --------------------
 
@@ -920,9 +930,14 @@ M7, and M1 carries only cell pins.
 Layer   Use
 ======  ========================================================
 M1, M2  standard-cell rails
-M5      straps over the cells, and over the macros, which take
-        their supply on M4 pins
-M8, M9  mesh, whose M9 straps are the supply pins of the block
+M5      straps of 0.12 µm every 2.16 µm over the cells, and of
+        0.312 µm over the macros, which take their supply on M4
+        pins
+M6      straps of 0.544 µm every 10.8 µm, and every 32.4 µm over
+        the PT and IT macros
+M7      straps of 0.544 µm every 10.8 µm
+M8, M9  straps of 1.6 µm every 10.8 µm, whose M9 straps are the
+        supply pins of the block
 ======  ========================================================
 
 Static IR drop is at most 3% per rail, which is 21 mV at the nominal 0.7 V. The
@@ -1006,27 +1021,28 @@ only, so about one cell in five is an inverter that keeps a register's
 polarity, and because the merge loop and the matrices are built as parallel
 logic for one cycle. The discard entries later gained the interface number
 (design review R18), which brought the netlist to 80,205 cells and
-19,640 µm². The overload rule of section 6.6 (design review R17) added 55
-registers and brought it to 80,923 cells and 19,644 µm². Eight discard entries
-then brought it to 83,241 cells and 19,943 µm², and the overload list of
-section 6.3 added 480 registers and brought it to 85,224 cells and 20,303 µm².
-The breakdown by unit of that netlist is given in the following table.
+19,640 µm². The overload rule of sections 6.2 to 6.6 (design review R17),
+with four discard entries and an overload list of 8 lines, and the stage
+count of the submission read side that sq_ready only selects, bring it to
+83,148 cells, 18,618 registers and 19,879 µm². Section 6.3 gives the other
+arrangements that were built. The breakdown by unit of that netlist is given
+in the following table.
 
 ==============================  ======  ===========
 Unit                            Cells   Area (µm²)
 ==============================  ======  ===========
-Ingress                          4,430      757
-Lookup (with PT and IT macros)   4,426    4,833
-Reassembly (merge loop)         19,593    3,273
-Discard and overload lists       8,060    1,102
-Timeout                          1,953      253
-Ordering                        12,592    1,906
+Ingress                          4,417      756
+Lookup (with PT and IT macros)   4,489    4,836
+Reassembly (merge loop)         21,003    3,341
+Discard and overload lists       5,297      708
+Timeout                          1,981      254
+Ordering                        12,528    1,882
 RA (8 macros)                      637    1,865
-Submission write side            5,069      742
-Submission read side             6,305      968
-Control                          5,574      873
-Glue and other                  16,585    3,732
-Total                           85,224   20,303
+Submission write side            5,072      743
+Submission read side             6,294      965
+Control                          5,550      873
+Glue and other                  15,880    3,656
+Total                           83,148   19,879
 ==============================  ======  ===========
 
 Glue holds the core's own registers and selects that lie outside its
@@ -1047,7 +1063,10 @@ the sites, which gives a core of 220.320 × 146.880 µm (32,361 µm², 65.34%
 starting utilization) and a die of 224.640 × 151.200 µm (33,966 µm²).
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and the run that shows it is recorded in runs/.
+failing test, and the run that shows it is recorded in runs/. The outline
+stays as frozen for every later netlist. The netlist of the overload rule
+starts at 66.67% of the frozen core, which the project check measures on the
+power grid stage against 66% within one point.
 
 16 Sign-off
 ===========
