@@ -184,6 +184,15 @@ doc-picture: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
 	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1
 	pngquant --force --speed 1 --output doc/layout.png 16 $(FLOW_BUILD)/doc_picture/layout.png
 
+# The routed picture beside it shows the wires up to M7 over the same view.
+.PHONY: doc-picture-routed
+doc-picture-routed: $(FLOW_BUILD)/final.odb scripts/layout_png.tcl
+	@mkdir -p $(FLOW_BUILD)/doc_picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def \
+	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout_routed.png) \
+	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture_routed.log 2>&1
+	pngquant --force --speed 1 --output doc/layout_routed.png 16 $(FLOW_BUILD)/doc_picture/layout_routed.png
+
 picture: $(FLOW_BUILD)/layout.png
 
 $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
