@@ -103,8 +103,8 @@ R17  Every context is open, more doorbells expire    high      Fixed. Discard en
      than there are discard entries, and a whole               only cycles with tlp_ready high; an expired         +test=stall (no good
      doorbell waits at the port ahead of their late            context that finds no entry while the credit        doorbell dropped),
      halves. Two ticks age out an entry while its              holds the port is flushed and its line listed in    make -C formal,
-     half still waits, and the half opens a context            an overload list of 8 line tags, whose split        fault no_overload_rule
-     that the next doorbell to the line completes.             beats are dropped as OVERLOAD (r14).
+     half still waits, and the half opens a context            an overload list of 8 line tags, whose split        faults no_overload_rule,
+     that the next doorbell to the line completes.             beats are dropped as OVERLOAD (r14).                shared_discard_tick
 R18  A discard entry outlives a table write of its   medium    Fixed. The table token also clears the discard      make -C formal old
      page, so the new owner's doorbell to that line            entries of the written page or interface, as the    (token_keeps_entry),
      is dropped as a late piece.                               models settle; entries store the interface.         +test=flush

@@ -269,7 +269,7 @@ LIMIT. LIMIT 0 disables the timeout. The tick does not advance while an
 eligible complete context waits for a submission slot. Complete contexts never
 expire.
 
-An expired context is flushed when one of the 8 discard-list entries is free,
+An expired context is flushed when one of the 4 discard-list entries is free,
 or when every entry is in use and tlp_ready is held low because too few
 contexts are free (section 2.1). At most one context is flushed per cycle, the
 lowest-numbered expired context first. A flush also waits in a cycle in which

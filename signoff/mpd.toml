@@ -312,8 +312,13 @@ patch = "tests/faults/contexts_48.patch"
 fails = "bench"
 release = true
 
-# R17 discard tick and overload flush. With the overload flush kept, entries
-# on the shared tick fail no run, so the patch takes both back.
+# R17 discard tick and overload flush, both taken back
 [[fault]]
 patch = "tests/faults/no_overload_rule.patch"
 fails = "bench"
+
+# R17 part (a), discard entries on the shared tick with the overload flush kept
+[[fault]]
+patch = "tests/faults/shared_discard_tick.patch"
+fails = "bench"
+release = true
