@@ -1,21 +1,21 @@
 name,figure,value
 mpd,bench_beats_per_kcycle,1000
 mpd,bench_contexts_open_max,56
-mpd,bench_cycles,15352
+mpd,bench_cycles,15389
 mpd,bench_latency_ns,10.702
 mpd,bench_open_contexts,49
 mpd,bench_window_end_ns,13698
 mpd,bench_window_start_ns,3949
-mpd,cell_area_um2,14000.2
+mpd,cell_area_um2,14496.1
 mpd,core_area_um2,32360.6
 mpd,die_area_um2,33965.6
-mpd,excepted_endpoints,261
+mpd,excepted_endpoints,267
 mpd,exceptions,17
-mpd,hold_slack_ns,0.006866
+mpd,hold_slack_ns,0.008616
 mpd,max_delays_ns,6.752
 mpd,period_ns,0.952
-mpd,power_mw,195.588
-mpd,setup_slack_ns,0.008205
-mpd,synth_cells,80185
-mpd,timed_endpoints,78808
-mpd,wire_length_um,831286
+mpd,power_mw,195.628
+mpd,setup_slack_ns,0.046841
+mpd,synth_cells,83128
+mpd,timed_endpoints,80040
+mpd,wire_length_um,786817
