@@ -302,6 +302,11 @@ stage, except for the third row, whose floorplan stopped at its own
 estimate. Only the last two rows drop no split doorbell to another line,
 and only the last fits the check.
 
+The rule adds no gate to the context loop of section 6.1 beyond the OVERLOAD
+drop after the hit. In the layout of r16 the merge loop closes with +65.7 ps
+of setup slack at SS through 17 cells, against +49.7 ps in r12 (section
+11.5).
+
 Each entry has a valid bit, a tag, an interface number, a missing-byte mask
 and an aged bit. It is checked before the context match. A beat with an
 entry's tag whose bytes all lie in the missing mask is dropped and logged as

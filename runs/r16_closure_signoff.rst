@@ -113,5 +113,15 @@ overload-list entry). Commit 59a602e adds a late_splice step that fails on
 mutant 95 with the project's simulator; the release run r17 gives the
 sign-off mutant check on that bench.
 
+Survivor 0 fires the assertion a_it_collision. ``make bench`` now fails a
+run on any error line of the simulator, and ``make bench-bad`` applies the
+mutant as a patch and passes only if the toggle run fails on that
+assertion. The sign-off bench sees RTL assertions too: its simulator command
+enables them by default, and with the mutant written into the RTL the toggle
+run stopped with the assertion failed. Sign-off's mutant runs, however,
+simulate the RTL as its synthesis front end reads it, without assertions,
+so the mutant stays a survivor there; neither the design nor the draw was
+changed for it.
+
 Not run here: the release bars (r17) and the CI rehearsal, which ran on
 commit 8d5a52e in a fresh clone with HOME unset and passed 9 steps of 9.
