@@ -103,8 +103,11 @@ R17  Every context is open, more doorbells expire    high      Fixed. Discard en
      than there are discard entries, and a whole               only cycles with tlp_ready high; an expired         +test=stall (no good
      doorbell waits at the port ahead of their late            context that finds no entry while the credit        doorbell dropped),
      halves. Two ticks age out an entry while its              holds the port is flushed and its line listed in    make -C formal,
-     half still waits, and the half opens a context            an overload list of 8 line tags, whose split        faults no_overload_rule,
-     that the next doorbell to the line completes.             beats are dropped as OVERLOAD (r14).                shared_discard_tick
+     half still waits, and the half opens a context            an overload list of 8 line tags, whose split        make -C formal old
+     that the next doorbell to the line completes.             beats are dropped as OVERLOAD (r14).                (msg_no_flag,
+                                                                                                                   pipe_no_flag),
+                                                                                                                   faults no_overload_rule,
+                                                                                                                   shared_discard_tick
 R18  A discard entry outlives a table write of its   medium    Fixed. The table token also clears the discard      make -C formal old
      page, so the new owner's doorbell to that line            entries of the written page or interface, as the    (token_keeps_entry),
      is dropped as a late piece.                               models settle; entries store the interface.         +test=flush
@@ -126,8 +129,10 @@ ID   Item                                            Outcome                    
 ===  ==============================================  ==================================================  ==========================
 C1   Spliced lines of R17                            Fixed by the overload rule (R17). Of five           +test=late_splice,
                                                      arrangements measured, 4 discard entries with an    +test=stall, r14,
-                                                     8-line overload list drop no split doorbell to      fault no_overload_rule
-                                                     another line and fit the utilization check.
+                                                     8-line overload list drop no split doorbell to      fault no_overload_rule,
+                                                     another line and fit the utilization check.         make -C formal,
+                                                                                                         make -C formal old
+                                                                                                         (msg_flag_only)
 C2   46 unconstrained endpoints at the flow gate     Fixed in the constraints: reset pins launched on    make flow-gate,
                                                      their own clock, scan inputs on core_clk; the 27    make flow-gate-bad
                                                      unread inputs are checked against the allow-list.

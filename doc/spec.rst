@@ -402,15 +402,18 @@ cycles in which tlp_ready is high. The tick period is far longer than the
 pipeline. Software writes a page or interface entry that admits a requester
 only when no doorbell of that requester to that page is in flight.
 
-Under these conditions the models confirmed the rules of sections 6 and 7 at 3
-and 4 contexts before the overload rule was added. They also found two cases
-that the earlier rules did not cover. With every context open and more
-doorbells expiring than there are discard entries, a late half could open a
-context after its entry had aged out, and the next doorbell to that line
-completed it (design review R17). The testbench run late_splice showed four
-such spliced lines at the full size. The adopted rule is the discard tick, the
-overload flush, the overload list and the OVERLOAD flag of sections 6.2 and
-6.3.
+Under these conditions the models confirmed the rules of sections 6 and 7 at
+3 and 4 contexts. They also found two cases that the earlier rules did not
+cover. With every context open and more doorbells expiring than there are
+discard entries, a late half could open a context after its entry had aged
+out, and the next doorbell to that line completed it (design review R17). The
+testbench run late_splice showed four such spliced lines at the full size.
+The adopted rule is the discard tick, the overload flush, the overload list
+and the OVERLOAD flag of sections 6.2 and 6.3. Both models carry it, with
+overload lists of 1 and 3 entries, and pass at their default sizes and at
+the smallest sizes at which the earlier rules failed. At the size of the
+first counterexample they run out of time, which counts as a failure
+(Protocol model checks, section 7).
 
 The rule has one named overload case. Every overload flush needs every
 context taken, so that ingress is held for credit, with every discard entry in

@@ -11,6 +11,7 @@ const
   NUM_QUEUES    : 2;
   NUM_LINES     : 2;
   NUM_DISCARD   : 2;
+  NUM_OVERLOAD  : 1;
   NUM_DOORBELLS : 3;
   NUM_SLOTS     : 2;
   LOOKUP_STAGES : 4;
@@ -18,22 +19,25 @@ const
   LIMIT         : 1;
   DRAIN_LIMIT   : 24;
 
-  -- Each switch brings back a rule that the current rules replaced, so a run
-  -- with one of them set must fail.
-  OLD_OFFER_RULE  : false;
-  OLD_ADMISSION   : false;
-  OLD_SLOT_CREDIT : false;
-  OLD_TICK_RULE   : false;
-  OLD_FULL_LIST   : false;
-  ALLOC_WINS      : false;
+  -- Each switch brings back a rule that the current rules replaced, and a
+  -- run with it set must fail. OLD_TICK_RULE fails only together with
+  -- OLD_DISCARD_RULE at the checked sizes, because discard aging that stops
+  -- while tlp_ready is low also covers its case.
+  OLD_OFFER_RULE   : false;
+  OLD_ADMISSION    : false;
+  OLD_SLOT_CREDIT  : false;
+  OLD_TICK_RULE    : false;
+  OLD_FULL_LIST    : false;
+  OLD_DISCARD_RULE : false;
+  ALLOC_WINS       : false;
 
-  -- Candidate rule for the open case. FREEZE_HELD ages discard entries and
-  -- the overflow flag only at ticks at which a beat waits at the port with
-  -- tlp_ready low. LIST_OVERFLOW flushes an expired context even with the
-  -- list full and then sets an overflow flag, under which a split-doorbell
-  -- beat that hits no open context is dropped.
-  FREEZE_HELD     : false;
-  LIST_OVERFLOW   : false;
+  -- OLD_OVERLOAD_FLAG sets the overload flag at every overload flush and
+  -- keeps no overload list, the rule before the list. It drops no late piece
+  -- and fails only the check on good doorbells, which needs a list of
+  -- NUM_LINES entries. NO_OVERLOAD_FLAG keeps the list without the flag, so
+  -- a line that finds the list full is not recorded.
+  OLD_OVERLOAD_FLAG : false;
+  NO_OVERLOAD_FLAG  : false;
 
   -- The check that a late piece never reaches a context can be switched off
   -- to let a fault show at the buffer write.
@@ -43,8 +47,13 @@ const
   -- seen to fail. 1 ordering ignores the same-queue matrix, 2 the select
   -- stage takes the queue of the lowest valid context, 3 the tick stops
   -- while any context is complete, 4 a flush lists the whole line as
-  -- missing, 5 a beat never hits.
-  MUTATION        : 0;
+  -- missing, 5 a beat never hits, 6 an overload drop leaves the age of its
+  -- list entry alone, 8 there is no overload flush, 9 an overload drop
+  -- leaves the flag's age alone. 7 makes the overload flush ignore
+  -- tlp_ready, which no property detects, since the credit only limits the
+  -- doorbells dropped. 10 makes a beat miss the pending line, which no
+  -- property detected at the stall size.
+  MUTATION         : 0;
 
 -- ============================================================================
 -- Types
@@ -91,6 +100,17 @@ type
     missing : Mask;
     aged    : boolean;
     flushed : Doorbell;
+  end;
+
+  -- overload list, one entry per line tag
+  ListRec : record
+    valid : boolean;
+    aged  : boolean;
+  end;
+
+  PendingRec : record
+    valid : boolean;
+    line  : Line;
   end;
 
   WriteRec : record
@@ -158,8 +178,10 @@ var
   page       : array[Line] of Queue;
   closed     : boolean;
 
-  overflow      : boolean;
-  overflow_aged : boolean;
+  overload_list : array[Line] of ListRec;
+  pending       : PendingRec;
+  overload      : boolean;
+  overload_aged : boolean;
 
 -- ============================================================================
 -- Doorbells
@@ -289,9 +311,33 @@ begin
   return !slot_credit() & exists c : Context do eligible(c) endexists;
 end;
 
+function entry_free() : boolean;
+begin
+  return exists e : Entry do !discard[e].valid endexists;
+end;
+
+function lines_listed() : 0..NUM_LINES;
+var n : 0..NUM_LINES;
+begin
+  n := 0;
+  for l : Line do
+    if overload_list[l].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- An overload flush needs a full list and ingress held for credit.
+function overload_flush() : boolean;
+begin
+  return !OLD_DISCARD_RULE & MUTATION != 8 & !entry_free()
+    & (!tlp_ready | MUTATION = 7);
+end;
+
 function flush_ready() : boolean;
 begin
-  return (OLD_FULL_LIST | LIST_OVERFLOW | exists e : Entry do !discard[e].valid endexists)
+  return (OLD_FULL_LIST | entry_free() | overload_flush())
     & exists c : Context do
         ctx[c].valid & !ctx[c].complete & ctx[c].count = LIMIT
       endexists;
@@ -311,9 +357,14 @@ end;
 -- tick between the port and the merge stage, and the controller presents
 -- the rest of a split doorbell before the next tick unless ingress is
 -- stalled.
+--
+-- One tick stands for both prescalers. The context counts advance unless an
+-- eligible context waits for a slot, and the discard entries, the listed
+-- lines and the flag age only in a cycle with tlp_ready high. A tick in a slot
+-- wait is therefore a discard tick alone.
 function tick_allowed() : boolean;
 begin
-  if slot_wait() & !OLD_TICK_RULE then
+  if slot_wait() & !OLD_TICK_RULE & (OLD_DISCARD_RULE | !tlp_ready) then
     return false;
   end;
   if exists s : Stage do lookup[s].valid & lookup[s].ticked endexists then
@@ -344,6 +395,12 @@ begin
   undefine e.missing;
   undefine e.aged;
   undefine e.flushed;
+end;
+
+procedure clear_listed(var e : ListRec);
+begin
+  e.valid := false;
+  undefine e.aged;
 end;
 
 procedure clear_beat(var b : BeatRec);
@@ -415,40 +472,54 @@ end;
 -- Every register takes its next value from the state before the edge, which
 -- the procedure reads from the copies taken at its start.
 procedure clock(tick : boolean; pop : boolean);
-var p_ctx     : array[Context] of ContextRec;
-var p_discard : array[Entry] of DiscardRec;
-var p_ra      : array[Context] of Bytes;
-var p_offer   : OfferRec;
-var beat      : BeatRec;
-var freed     : array[Context] of boolean;
-var hit_ctx   : Context;
-var hit       : boolean;
-var dropped   : boolean;
-var selected  : boolean;
-var flushing  : boolean;
-var flush_ctx : Context;
-var free_e    : boolean;
-var entry_new : Entry;
-var line      : Line;
-var m         : Mask;
-var inside    : boolean;
-var empty     : boolean;
-var full      : boolean;
-var n         : Context;
-var d         : Doorbell;
-var credit    : boolean;
-var tick_now  : boolean;
-var beats     : 0..LOOKUP_STAGES;
-var free      : 0..NUM_CONTEXTS;
-var p_lookup  : array[Stage] of BeatRec;
-var accepted  : boolean;
-var frozen    : boolean;
-var p_overflow : boolean;
-var overflow_set : boolean;
+var p_ctx       : array[Context] of ContextRec;
+var p_discard   : array[Entry] of DiscardRec;
+var p_ra        : array[Context] of Bytes;
+var p_offer     : OfferRec;
+var beat        : BeatRec;
+var freed       : array[Context] of boolean;
+var hit_ctx     : Context;
+var hit         : boolean;
+var dropped     : boolean;
+var selected    : boolean;
+var flushing    : boolean;
+var flush_ctx   : Context;
+var free_e      : boolean;
+var entry_new   : Entry;
+var line        : Line;
+var m           : Mask;
+var listed      : boolean;
+var inside      : boolean;
+var empty       : boolean;
+var full        : boolean;
+var n           : Context;
+var d           : Doorbell;
+var credit      : boolean;
+var tick_now    : boolean;
+var beats       : 0..LOOKUP_STAGES;
+var free        : 0..NUM_CONTEXTS;
+var p_lookup    : array[Stage] of BeatRec;
+var accepted    : boolean;
+var counting    : boolean;
+var aging       : boolean;
+var overload_ok : boolean;
+var p_overload  : boolean;
+var restarted   : boolean;
+var p_list      : array[Line] of ListRec;
+var p_pending   : PendingRec;
+var on_list     : boolean;
+var renewed     : array[Line] of boolean;
 begin
-  frozen := FREEZE_HELD & head.valid & !tlp_ready;
-  p_overflow := overflow;
-  overflow_set := false;
+  counting := OLD_TICK_RULE | !slot_wait();
+  aging := OLD_DISCARD_RULE | tlp_ready;
+  overload_ok := overload_flush();
+  p_overload := overload;
+  restarted := false;
+  p_list := overload_list;
+  p_pending := pending;
+  for l : Line do
+    renewed[l] := false;
+  end;
   p_ctx := ctx;
   p_discard := discard;
   p_ra := ra;
@@ -495,11 +566,13 @@ begin
   -- match
   hit := false;
   dropped := false;
+  listed := false;
   if beat.valid then
     line := bell[beat.doorbell].line;
     m := piece_mask(beat.doorbell, beat.piece);
     for e : Entry do
       if p_discard[e].valid & p_discard[e].line = line then
+        listed := true;
         inside := forall b : ByteLane do !m[b] | p_discard[e].missing[b] endforall;
         if inside then
           assert p_discard[e].flushed = beat.doorbell "discard drops a live doorbell";
@@ -529,13 +602,26 @@ begin
           hit_ctx := c;
         end;
       end;
-      -- overflow drop of a split-doorbell beat that would open a context
-      if LIST_OVERFLOW & p_overflow & !hit & pieces(beat.doorbell) = 2 then
+      -- Overload drop of a part line that hits nothing. The pending line of
+      -- last cycle's overload flush counts as listed.
+      on_list := p_list[line].valid
+                 | (p_pending.valid & p_pending.line = line & MUTATION != 10);
+      if (p_overload | on_list) & !hit & !listed
+         & !(forall b : ByteLane do m[b] endforall) then
+        if NUM_OVERLOAD >= NUM_LINES then
+          assert on_list | bell[beat.doorbell].outcome != D_PENDING
+            "good doorbell dropped on an unlisted line";
+        end;
         dropped := true;
         drop_doorbell(beat.doorbell);
-        overflow := true;
-        overflow_aged := false;
-        overflow_set := true;
+        if p_list[line].valid & MUTATION != 6 then
+          overload_list[line].aged := false;
+          renewed[line] := true;
+        end;
+        if p_overload & MUTATION != 9 then
+          overload_aged := false;
+          restarted := true;
+        end;
       end;
     end;
     if !dropped & LATE_PIECE_CHECK then
@@ -567,7 +653,8 @@ begin
     clear_order(select_st);
   end;
 
-  -- timeout flush, lowest expired context first, a hit this cycle wins
+  -- Timeout flush, lowest expired context first. A hit this cycle wins, and
+  -- a dropped beat holds the flush back so that one record is made per cycle.
   flushing := false;
   free_e := false;
   for e : Entry do
@@ -578,18 +665,43 @@ begin
   end;
   for c : Context do
     if !flushing & p_ctx[c].valid & !p_ctx[c].complete & p_ctx[c].count = LIMIT
-       & !(hit & hit_ctx = c) then
+       & !(hit & hit_ctx = c) & !dropped then
       flushing := true;
       flush_ctx := c;
     end;
   end;
-  if flushing & !free_e & !OLD_FULL_LIST & !LIST_OVERFLOW then
+  if flushing & !free_e & !OLD_FULL_LIST & !overload_ok then
     flushing := false;
   end;
-  if flushing & !free_e & LIST_OVERFLOW then
-    overflow := true;
-    overflow_aged := false;
-    overflow_set := true;
+  if flushing & !free_e & !OLD_FULL_LIST & OLD_OVERLOAD_FLAG then
+    overload := true;
+    overload_aged := false;
+    restarted := true;
+  end;
+
+  -- The line of an overload flush waits one cycle in the pending register.
+  -- It then restarts its entry or takes a free one, and only a new line
+  -- that finds the list full sets the flag.
+  if p_pending.valid then
+    if p_list[p_pending.line].valid then
+      overload_list[p_pending.line].aged := false;
+      renewed[p_pending.line] := true;
+    elsif lines_listed() < NUM_OVERLOAD then
+      overload_list[p_pending.line].valid := true;
+      overload_list[p_pending.line].aged := false;
+      renewed[p_pending.line] := true;
+    elsif !NO_OVERLOAD_FLAG then
+      overload := true;
+      overload_aged := false;
+      restarted := true;
+    end;
+  end;
+  if flushing & !free_e & !OLD_FULL_LIST & !OLD_OVERLOAD_FLAG then
+    pending.valid := true;
+    pending.line := p_ctx[flush_ctx].line;
+  else
+    pending.valid := false;
+    undefine pending.line;
   end;
   if flushing then
     if free_e then
@@ -688,13 +800,13 @@ begin
       end;
     end;
     for c : Context do
-      if ctx[c].valid & !ctx[c].complete & p_ctx[c].valid
+      if counting & ctx[c].valid & !ctx[c].complete & p_ctx[c].valid
          & !(hit & hit_ctx = c) & ctx[c].count < LIMIT then
         ctx[c].count := ctx[c].count + 1;
       end;
     end;
     for e : Entry do
-      if discard[e].valid & p_discard[e].valid & !frozen then
+      if aging & discard[e].valid & p_discard[e].valid then
         if discard[e].aged then
           clear_entry(discard[e]);
         else
@@ -702,12 +814,21 @@ begin
         end;
       end;
     end;
-    if p_overflow & !overflow_set & !frozen then
-      if overflow_aged then
-        overflow := false;
-        overflow_aged := false;
+    for l : Line do
+      if aging & p_list[l].valid & !renewed[l] then
+        if p_list[l].aged then
+          clear_listed(overload_list[l]);
+        else
+          overload_list[l].aged := true;
+        end;
+      end;
+    end;
+    if aging & p_overload & !restarted then
+      if overload_aged then
+        overload := false;
+        overload_aged := false;
       else
-        overflow_aged := true;
+        overload_aged := true;
       end;
     end;
     for t : Stage do
@@ -854,7 +975,8 @@ begin
     & (forall c : Context do !ctx[c].valid endforall)
     & (forall e : Entry do !discard[e].valid endforall)
     & (forall d : Doorbell do !bell[d].live endforall)
-    & !overflow;
+    & (forall l : Line do !overload_list[l].valid endforall)
+    & !pending.valid & !overload;
 end;
 
 function ownership() : boolean;
@@ -946,8 +1068,13 @@ begin
   end;
   undefine page;
   closed := false;
-  overflow := false;
-  overflow_aged := false;
+  for l : Line do
+    clear_listed(overload_list[l]);
+  end;
+  pending.valid := false;
+  undefine pending.line;
+  overload := false;
+  overload_aged := false;
 end;
 
 -- ============================================================================

@@ -11,6 +11,7 @@ const
   NUM_QUEUES    : 2;
   NUM_LINES     : 2;
   NUM_DISCARD   : 2;
+  NUM_OVERLOAD  : 1;
   NUM_DOORBELLS : 3;
   NUM_SLOTS     : 1;
   PORT_DEPTH    : 2;
@@ -19,29 +20,25 @@ const
   LIMIT         : 2;
   DRAIN_LIMIT   : 24;
 
-  -- Each switch brings back a rule that the current rules replaced, so a run
-  -- with one of them set must fail.
+  -- Each switch brings back a rule that the current rules replaced, and a
+  -- run with it set must fail. OLD_TICK_RULE fails only together with
+  -- OLD_DISCARD_RULE at the checked sizes, because discard aging that stops
+  -- while the credit holds ingress also covers its case.
   OLD_TICK_RULE     : false;
   OLD_FULL_LIST     : false;
+  OLD_DISCARD_RULE  : false;
   NO_DISCARD_LIST   : false;
   NO_TABLE_TOKEN    : false;
   TOKEN_KEEPS_ENTRY : false;
   UNGUARDED_TABLE   : false;
 
-  -- Candidate rules for the open case. FREEZE_HELD ages discard records
-  -- only on ticks at which ingress is not held by the block. IN_PLACE turns
-  -- an expired context that finds the list full into a discard record in
-  -- place. OPEN_BOUND admits a beat only while the open contexts and beats
-  -- in flight fit in the free discard entries. LIST_OVERFLOW flushes an
-  -- expired context even with the list full and then sets an overflow flag,
-  -- under which a split-doorbell beat that hits no open context is dropped.
-  FREEZE_HELD       : false;
-  IN_PLACE          : false;
-  OPEN_BOUND        : false;
-  LIST_OVERFLOW     : false;
-
-  -- An overflow drop that leaves the flag's age alone, which must fail.
-  OVERFLOW_NO_RENEW : false;
+  -- OLD_OVERLOAD_FLAG sets the overload flag at every overload flush and
+  -- keeps no overload list, the rule before the list. It drops no late piece
+  -- and fails only the check on good doorbells, which needs a list of
+  -- NUM_LINES entries. NO_OVERLOAD_FLAG keeps the list without the flag, so
+  -- a line that finds the list full is not recorded.
+  OLD_OVERLOAD_FLAG : false;
+  NO_OVERLOAD_FLAG  : false;
 
   -- Table writes after the first one to each page, and the check that a
   -- late piece never reaches a context, can be switched off to shorten a
@@ -53,7 +50,10 @@ const
   -- seen to fail. 1 ordering ignores the same-queue rule, 2 a beat never
   -- hits, 3 admission ignores the context credit, 4 submission reads the
   -- queue from the page table, 5 the tick stops while any context is
-  -- complete.
+  -- complete, 6 an overload drop leaves the age of its list entry alone, 8
+  -- there is no overload flush, 9 an overload drop leaves the flag's age
+  -- alone. 7 makes the overload flush ignore the credit, which no property
+  -- detects, since the credit only limits the doorbells dropped.
   MUTATION          : 0;
 
 -- ============================================================================
@@ -75,7 +75,7 @@ type
   Owner    : scalarset(2);
   Mask     : array[ByteLane] of boolean;
 
-  ContextState : enum { C_FREE, C_OPEN, C_COMPLETE, C_DISCARD };
+  ContextState : enum { C_FREE, C_OPEN, C_COMPLETE };
   Outcome      : enum { D_PENDING, D_DELIVERED, D_DROPPED };
   ItemKind     : enum { I_BEAT, I_TOKEN };
 
@@ -86,10 +86,6 @@ type
     count : Count;
     data  : array[ByteLane] of Doorbell;
     older : array[Context] of boolean;
-    -- discard record in place
-    missing : Mask;
-    aged    : boolean;
-    flushed : Doorbell;
   end;
 
   DiscardRec : record
@@ -98,6 +94,12 @@ type
     missing : Mask;
     aged    : boolean;
     flushed : Doorbell;
+  end;
+
+  -- overload list, one entry per line tag
+  ListRec : record
+    valid : boolean;
+    aged  : boolean;
   end;
 
   PortRec : record
@@ -153,8 +155,9 @@ var
   page       : array[Line] of PageRec;
   sb_count   : 0..NUM_SLOTS;
   closed     : boolean;
-  overflow      : boolean;
-  overflow_aged : boolean;
+  overload_list : array[Line] of ListRec;
+  overload      : boolean;
+  overload_aged : boolean;
 
 -- ============================================================================
 -- Doorbells
@@ -242,30 +245,6 @@ begin
   return ctx[c].state = C_OPEN | ctx[c].state = C_COMPLETE;
 end;
 
-function open_contexts() : 0..NUM_CONTEXTS;
-var n : 0..NUM_CONTEXTS;
-begin
-  n := 0;
-  for c : Context do
-    if ctx[c].state = C_OPEN then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-function free_entries() : 0..NUM_DISCARD;
-var n : 0..NUM_DISCARD;
-begin
-  n := 0;
-  for e : Entry do
-    if !discard[e].valid then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function free_contexts() : 0..NUM_CONTEXTS;
 var n : 0..NUM_CONTEXTS;
 begin
@@ -296,10 +275,13 @@ begin
   if MUTATION = 3 then
     return pipe_count < PIPE_DEPTH;
   end;
-  if OPEN_BOUND & open_contexts() + beats_in_pipe() + 1 > free_entries() then
-    return false;
-  end;
   return pipe_count < PIPE_DEPTH & free_contexts() > beats_in_pipe() + 1;
+end;
+
+-- tlp_ready low for lack of a context
+function credit_held() : boolean;
+begin
+  return free_contexts() <= beats_in_pipe() + 1;
 end;
 
 function held(d : Doorbell) : boolean;
@@ -313,8 +295,7 @@ end;
 
 function listed(d : Doorbell) : boolean;
 begin
-  return (exists e : Entry do discard[e].valid & discard[e].flushed = d endexists)
-    | (exists c : Context do ctx[c].state = C_DISCARD & ctx[c].flushed = d endexists);
+  return exists e : Entry do discard[e].valid & discard[e].flushed = d endexists;
 end;
 
 function eligible(c : Context) : boolean;
@@ -351,15 +332,33 @@ begin
   return exists e : Entry do !discard[e].valid endexists;
 end;
 
-function flush_room() : boolean;
+function lines_listed() : 0..NUM_LINES;
+var n : 0..NUM_LINES;
 begin
-  return OLD_FULL_LIST | NO_DISCARD_LIST | IN_PLACE | LIST_OVERFLOW | free_entry_exists();
+  n := 0;
+  for l : Line do
+    if overload_list[l].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
--- a beat waits at the port and admission holds it
-function ingress_held() : boolean;
+-- An overload flush needs a full list and ingress held for credit.
+function overload_flush() : boolean;
 begin
-  return port_count > 0 & !admission_open();
+  return !OLD_DISCARD_RULE & MUTATION != 8 & !free_entry_exists()
+    & (credit_held() | MUTATION = 7);
+end;
+
+function flush_room() : boolean;
+begin
+  return OLD_FULL_LIST | NO_DISCARD_LIST | free_entry_exists() | overload_flush();
+end;
+
+function slot_wait() : boolean;
+begin
+  return sb_count = NUM_SLOTS & exists c : Context do eligible(c) endexists;
 end;
 
 function flush_ready() : boolean;
@@ -377,6 +376,11 @@ end;
 -- The controller presents the rest of a split doorbell within a tick period
 -- of its first piece, and the port drains before the next tick unless
 -- admission holds it with nothing in flight.
+--
+-- One tick stands for both prescalers. The context counts advance unless an
+-- eligible context waits for a slot, and the discard entries, the listed
+-- lines and the flag age unless the credit holds ingress. A tick in a slot wait
+-- is therefore a discard tick alone, and it needs the credit open.
 function tick_allowed() : boolean;
 var leaving : boolean;
 begin
@@ -384,7 +388,10 @@ begin
     return false;
   end;
   leaving := exists c : Context do eligible(c) endexists;
-  if leaving & (sb_count < NUM_SLOTS | !OLD_TICK_RULE) then
+  if leaving & sb_count < NUM_SLOTS then
+    return false;
+  end;
+  if slot_wait() & !OLD_TICK_RULE & (OLD_DISCARD_RULE | credit_held()) then
     return false;
   end;
   if flush_ready() then
@@ -415,9 +422,6 @@ begin
   undefine ctx[c].queue;
   undefine ctx[c].count;
   undefine ctx[c].data;
-  undefine ctx[c].missing;
-  undefine ctx[c].aged;
-  undefine ctx[c].flushed;
   for x : Context do
     ctx[c].older[x] := false;
   end;
@@ -430,6 +434,12 @@ begin
   undefine discard[e].missing;
   undefine discard[e].aged;
   undefine discard[e].flushed;
+end;
+
+procedure clear_listed(l : Line);
+begin
+  overload_list[l].valid := false;
+  undefine overload_list[l].aged;
 end;
 
 procedure clear_doorbell(d : Doorbell);
@@ -556,10 +566,10 @@ begin
         clear_entry(e);
       end;
     end;
-    for c : Context do
-      if ctx[c].state = C_DISCARD & (i.all | ctx[c].line = i.line) then
-        clear_context(c);
-      end;
+  end;
+  for l : Line do
+    if i.all | l = i.line then
+      clear_listed(l);
     end;
   end;
 end;
@@ -569,6 +579,7 @@ var l : Line;
 var m : Mask;
 var inside : boolean;
 var empty : boolean;
+var listed_line : boolean;
 var hit : boolean;
 var found : boolean;
 var full : boolean;
@@ -578,8 +589,10 @@ begin
   m := piece_mask(i.doorbell, i.piece);
 
   -- discard list
+  listed_line := false;
   for e : Entry do
     if discard[e].valid & discard[e].line = l then
+      listed_line := true;
       inside := forall b : ByteLane do !m[b] | discard[e].missing[b] endforall;
       if inside then
         assert discard[e].flushed = i.doorbell "discard drops a live doorbell";
@@ -601,36 +614,20 @@ begin
     end;
   end;
 
-  -- discard records in place
-  for c : Context do
-    if ctx[c].state = C_DISCARD & ctx[c].line = l then
-      inside := forall b : ByteLane do !m[b] | ctx[c].missing[b] endforall;
-      if inside then
-        assert ctx[c].flushed = i.doorbell "discard drops a live doorbell";
-        empty := true;
-        for b : ByteLane do
-          if m[b] then
-            ctx[c].missing[b] := false;
-          end;
-          if ctx[c].missing[b] then
-            empty := false;
-          end;
-        end;
-        if empty then
-          clear_context(c);
-        end;
-        return;
-      end;
-      clear_context(c);
-    end;
-  end;
-
-  -- overflow drop of a split-doorbell beat that would open a context
-  if LIST_OVERFLOW & overflow & pieces(i.doorbell) = 2
+  -- overload drop of a part line that hits nothing
+  if (overload | overload_list[l].valid) & !listed_line
+     & !(forall b : ByteLane do m[b] endforall)
      & !exists c : Context do ctx[c].state = C_OPEN & ctx[c].line = l endexists then
+    if NUM_OVERLOAD >= NUM_LINES then
+      assert overload_list[l].valid | bell[i.doorbell].outcome != D_PENDING
+        "good doorbell dropped on an unlisted line";
+    end;
     drop_doorbell(i.doorbell);
-    if !OVERFLOW_NO_RENEW then
-      overflow_aged := false;
+    if overload_list[l].valid & MUTATION != 6 then
+      overload_list[l].aged := false;
+    end;
+    if overload & MUTATION != 9 then
+      overload_aged := false;
     end;
     return;
   end;
@@ -808,9 +805,11 @@ begin
 end;
 
 procedure tick();
-var frozen : boolean;
+var counting : boolean;
+var aging : boolean;
 begin
-  frozen := FREEZE_HELD & ingress_held();
+  counting := OLD_TICK_RULE | !slot_wait();
+  aging := OLD_DISCARD_RULE | !credit_held();
   for d : Doorbell do
     if bell[d].live & bell[d].presented < pieces(d) then
       bell[d].overdue := true;
@@ -822,12 +821,12 @@ begin
     end;
   end;
   for c : Context do
-    if ctx[c].state = C_OPEN & ctx[c].count < LIMIT then
+    if counting & ctx[c].state = C_OPEN & ctx[c].count < LIMIT then
       ctx[c].count := ctx[c].count + 1;
     end;
   end;
   for e : Entry do
-    if discard[e].valid & !frozen then
+    if aging & discard[e].valid then
       if discard[e].aged then
         clear_entry(e);
       else
@@ -835,24 +834,42 @@ begin
       end;
     end;
   end;
-  for c : Context do
-    if ctx[c].state = C_DISCARD & !frozen then
-      if ctx[c].aged then
-        clear_context(c);
+  for l : Line do
+    if aging & overload_list[l].valid then
+      if overload_list[l].aged then
+        clear_listed(l);
       else
-        ctx[c].aged := true;
+        overload_list[l].aged := true;
       end;
     end;
   end;
-  if overflow & !frozen then
-    if overflow_aged then
-      overflow := false;
-      overflow_aged := false;
+  if aging & overload then
+    if overload_aged then
+      overload := false;
+      overload_aged := false;
     else
-      overflow_aged := true;
+      overload_aged := true;
     end;
   end;
   settle();
+end;
+
+-- The line of an overload flush is listed, or its entry restarted, and only
+-- a new line that finds the list full sets the flag.
+procedure list_line(l : Line);
+begin
+  if OLD_OVERLOAD_FLAG then
+    overload := true;
+    overload_aged := false;
+  elsif overload_list[l].valid then
+    overload_list[l].aged := false;
+  elsif lines_listed() < NUM_OVERLOAD then
+    overload_list[l].valid := true;
+    overload_list[l].aged := false;
+  elsif !NO_OVERLOAD_FLAG then
+    overload := true;
+    overload_aged := false;
+  end;
 end;
 
 function may_flush(c : Context) : boolean;
@@ -883,31 +900,11 @@ begin
       found := true;
     end;
   end;
-  drop_held(c);
-  if !found & IN_PLACE then
-    -- the context keeps its tag and becomes a discard record
-    for x : Context do
-      if is_valid(x) then
-        ctx[x].older[c] := false;
-      end;
-      ctx[c].older[x] := false;
-    end;
-    for b : ByteLane do
-      ctx[c].missing[b] := isundefined(ctx[c].data[b]);
-    end;
-    ctx[c].aged := false;
-    ctx[c].flushed := first;
-    ctx[c].state := C_DISCARD;
-    undefine ctx[c].queue;
-    undefine ctx[c].count;
-    undefine ctx[c].data;
-  else
-    if !found & LIST_OVERFLOW then
-      overflow := true;
-      overflow_aged := false;
-    end;
-    clear_context(c);
+  if !found & !OLD_FULL_LIST then
+    list_line(ctx[c].line);
   end;
+  drop_held(c);
+  clear_context(c);
   settle();
 end;
 
@@ -996,7 +993,8 @@ begin
     & (forall c : Context do ctx[c].state = C_FREE endforall)
     & (forall d : Doorbell do !bell[d].live endforall)
     & (forall e : Entry do !discard[e].valid endforall)
-    & !overflow;
+    & (forall l : Line do !overload_list[l].valid endforall)
+    & !overload;
 end;
 
 function ownership() : boolean;
@@ -1084,9 +1082,6 @@ begin
     undefine ctx[c].queue;
     undefine ctx[c].count;
     undefine ctx[c].data;
-    undefine ctx[c].missing;
-    undefine ctx[c].aged;
-    undefine ctx[c].flushed;
     for x : Context do
       ctx[c].older[x] := false;
     end;
@@ -1094,8 +1089,11 @@ begin
   for e : Entry do
     clear_entry(e);
   end;
-  overflow := false;
-  overflow_aged := false;
+  for l : Line do
+    clear_listed(l);
+  end;
+  overload := false;
+  overload_aged := false;
   for d : Doorbell do
     clear_doorbell(d);
   end;
