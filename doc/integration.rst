@@ -278,11 +278,9 @@ output, domain, length and polarity of each chain and the order of its flops.
 7 Power and IR drop
 ===================
 
-The block draws 195.6 mW (r16) at the typical
-corner with the activity of the sustained workload run of the testbench. The
-analysis takes 1.5 mW for each of the 4 single-port macros and 2.0 mW for each
-of the 16 two-clock macros, 38.0 mW in all, and the cell power from that
-activity.
+The block draws 195.6 mW (r16), as sign-off computes it at the typical
+corner with the activity of the sustained workload run of the testbench,
+macros included.
 
 Static IR drop inside the block is held to 3% per rail, which is 21 mV at the
 nominal 0.7 V. It is 2.36% (16.5 mV, at the interface table u_it_ram_0) on

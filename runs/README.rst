@@ -26,10 +26,20 @@ r09   table token, open splice case    bench      -           -         -       
 r10   grid vias, slew on detours       route      +32.3       0         +5.6        0         0      32,361     18b76aa
 r11   whole sign-off, clean checkout   sign-off   +14.6       0         +3.5        0         0      32,361     18b76aa
 r12   whole sign-off, widened grid     sign-off   +8.2        0         +6.9        0         0      32,361     b19f7db
+r13   lookup columns lowered           global     +39.8       0         -           618       -      32,361     ea0bb9e
+                                       route
+r14   overload rule, trial layouts     route      +37.7       0         +4.3 shift  0         0      32,361     16d4558
+r15   causes of the hold buffers       analysis   -           -         -           -         -      -          b19f7db
+r16   whole sign-off, clean checkout   sign-off   +46.8       0         +8.6        0         0      32,361     7decc1f
+r17   release run                      sign-off   +46.8       0         +8.6        0         0      32,361     59f19d4
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11 and r12 the setup and hold columns give the
-worst slack of all clocks, modes and corners in the run's report.
+For the whole sign-off runs r11, r12, r16 and r17 the setup and hold
+columns give the worst slack of all clocks, modes and corners in the run's
+report. r13 was judged at global route on the frozen netlist, whose overflow
+column counts gcell edges over the adjusted capacity after repair, with
+free tracks left. r14's figures are the flow's own final timing of the
+trial layout of its last RTL change, and r15 analysed the layout of r12.
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
@@ -54,3 +64,8 @@ diagnosis, the fix and the figures before and after.
 - ``r10_grid_and_slew.rst``
 - ``r11_whole_signoff.rst``
 - ``r12_whole_signoff.rst``
+- ``r13_northwest_detours.rst``
+- ``r14_overload_rule.rst``
+- ``r15_hold_buffers.rst``
+- ``r16_closure_signoff.rst``
+- ``r17_release.rst``

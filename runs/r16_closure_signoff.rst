@@ -109,9 +109,12 @@ The mutant check listed three survivors within its bars: 0 (a table read
 whose data no output uses, which only an RTL assertion sees and sign-off's
 mutants read without assertions), 106 (a term that an earlier reason always
 overrides) and 95 (the interface compare by which a table token clears an
-overload-list entry). Commit 59a602e adds a late_splice step that fails on
-mutant 95 with the project's simulator; the release run r17 gives the
-sign-off mutant check on that bench.
+overload-list entry). Commit 59a602e added a late_splice step that fails
+when the compare of every entry is inverted, but the draw inverts the
+compare of one entry only, and the release run r17 still listed it. Commit
+8ed05d5 fills all eight entries of the list before the writes, and the
+sign-off mutant check on that bench lists only survivors 0 and 106 (run
+record r17).
 
 Survivor 0 fires the assertion a_it_collision. ``make bench`` now fails a
 run on any error line of the simulator, and ``make bench-bad`` applies the

@@ -1,0 +1,158 @@
+==========================
+mpd Release Notes, 1.0
+==========================
+
+1 Content
+=========
+
+Release 1.0 of mpd is the MMIO portal decoder of the scalable-IOV NIC as one
+flat ASAP7 block: 83,148 synthesized cells and 20 SRAM macros in a die of
+224.640 × 151.200 µm (33,966 µm², the outline frozen with the RTL), closed at
+1.05 GHz on core_clk with a scheduled clock skew, in modes func and shift at
+SS, TT and FF. The release holds the items listed in the following table.
+
+====================  ==========================================================
+Item                  Where
+====================  ==========================================================
+RTL                   rtl/, top mpd, with the SRAM wrappers and macro models
+                      (macros/)
+Testbench             tb/ and the reference model model/, twelve runs
+Protocol models       formal/, reassembly and ordering
+Constraints           constraints/, modes func and shift, and the layout
+                      repair constraints
+Layout flow           flow/ (floorplan to ECO and fill), scripts/ (reports and
+                      the project's checks), Makefile
+Sign-off              signoff/mpd.toml with the locked limits, the skew
+                      schedule and the pending list
+Hand-off views        handoff/ (abstract and timing models), the rest built by
+                      make handoff
+Documents             doc/ (specification, interface, integration notes,
+                      design review, these notes), runs/ (run records)
+====================  ==========================================================
+
+The release differs from the first signed-off layout (run r12) in the overload
+rule that closes design review R17, a stage count and a level that sq_ready
+only selects, constraints that time every reset and scan input, lookup
+columns below the north edge, test control trees with a slew target of their
+own, an ECO that repairs both modes, the hand-off views and the project faults
+(mpd Design Review, section 2).
+
+2 Sign-off
+==========
+
+Release 1.0 is the last commit of the repository that carries this section.
+Its layout and the files that sign-off reads are those of the commits given
+in the following table. After 59f19d4 the commits change documents and the
+protocol models, and commit 8ed05d5 adds one step to the bench run
+late_splice, on which the sign-off functions were run again.
+
+=====  =======  ===========================================  ===============
+Run    Commit   Command                                      Verdict
+=====  =======  ===========================================  ===============
+r16    7decc1f  make signoff SIGNOFF_FLAGS=--record, from a  SIGNOFF PASS,
+                clean checkout                               30 checks;
+                                                             project checks
+                                                             all passed
+r17    59f19d4  signoff run signoff/mpd.toml --release, on   SIGNOFF PASS,
+                the build of r16                             31 checks, 15
+                                                             faults, record
+                                                             matched
+r17    8ed05d5  signoff run signoff/mpd.toml --only lock,    PARTIAL, all 7
+                design,bench,coverage,mutants,faults, and    passed
+                --only gatesim on r16's netlists
+=====  =======  ===========================================  ===============
+
+Between 7decc1f and 59f19d4 only the testbench (two late_splice steps), the
+project faults, the record of r16 (runs/signoff.csv), the as-built offsets
+of the skew schedule, documents and pictures changed. Each run has its
+record among the run records of the repository.
+
+3 Targets
+=========
+
+The targets of the specification and the figures of r16 are given in the
+following table.
+
+=============================  =====================  ==================================
+Target                         Limit                  Measured (r16)
+=============================  =====================  ==================================
+Size                           about 80,000 cells     83,148 synthesized cells
+Die area (outline goal)        33,966 µm²             33,966 µm², 224.640 × 151.200 µm
+Throughput                     1000 beats/kcycle      1000
+Latency to the slot write      10 core cycles         8 by design
+Setup at SS with 5% OCV        0 ps                   +46.8 ps func, +5.31 ns shift
+Hold at SS, TT and FF          0 ps                   +8.6 ps (shift, FF)
+Insertion, core_clk, qe_clk    380 ps                 352.2 ps and 276.7 ps at SS
+Skew of unscheduled registers  60 ps                  6.0 ps at SS, 9.2 ps at FF
+Scheduled offsets              built within 20 ps     -98.1 to -105.0 ps at SS
+                                                      against -100
+Hold buffers                   under 7% of cell area  4.55%
+SLVT share                     35% of cells           0.15%
+Starting utilization, aspect   66%, 1.5:1             66.67%, 1.500
+Worst slew                     320 ps                 239.8 ps
+Static IR drop per rail        3%                     2.36% VDD, 1.58% VSS
+Power                          none                   195.6 mW at the workload's activity
+=============================  =====================  ==================================
+
+4 Hand-off
+==========
+
+``make handoff`` builds the views listed in the following table into
+build/handoff from the routed database. The abstract and the three timing
+models are committed under handoff/, and the sign-off run compares them with
+the views it builds (check rebuilt). The netlists, SPEF and GDS are built, not
+committed.
+
+==================================  ==========================================
+View                                Content
+==================================  ==========================================
+mpd.gds                             layout, SRAM macros as empty cells
+mpd.lef                             abstract, M9 supply pins, obstructions
+mpd_ss.lib, mpd_tt.lib, mpd_ff.lib  timing models of the ports in mode func
+mpd.v, mpd_pg.v                     netlist with the scan chains, and with
+                                    supply pins
+mpd.spef                            parasitics (one set serves every corner)
+mpd_func.sdc, mpd_shift.sdc         constraints of each mode
+skew_schedule.csv                   macro clock offsets, as built
+mpd_scan.txt                        scan chains: ports, domain, length, order
+==================================  ==========================================
+
+``make handoff-check`` reads the abstract and each model into an empty top and
+compares every port with the flat block within 3 ps. The bound on the reset
+pins is a known miss of the views (mpd Integration Notes, section 9).
+
+5 Known limitations and open rows
+=================================
+
+signoff/pending holds no row, so no check of the release is open. The known
+limitations of the release are the following, and the integration notes
+give those that concern the chip (mpd Integration Notes, section 10).
+
+- The overload rule drops good split doorbells in its named case: those to a
+  line that an overload flush listed within the last one to two discard
+  periods, and every split doorbell while the floor flag is set (mpd
+  Specification, section 6.6). OVERLOAD.DROPS counts them.
+- The protocol models check the rule at their small sizes only (Protocol
+  model checks, section 7).
+- Two mutants of sign-off's draw survive within its bars, since their effect
+  never reaches the ports (README, open items).
+- The page compare by which a table token clears a listed line has no bench
+  step.
+- The SRAM macros have a typical timing view only and no layout, so every
+  slack through a macro is an estimate and the GDS holds them as empty cells.
+- Static IR drop was computed with the rails fed over their M9 pin shapes.
+- The Liberty views do not carry the bound on the reset pins, and outputs
+  lose up to 33 ps of margin at chip level.
+- Scan covers shift only.
+
+6 Rebuilding
+============
+
+A clean checkout rebuilds everything from its committed files and the
+installed tools. ``make signoff`` synthesizes, lays out to GDS, builds the
+hand-off views, runs the whole sign-off and then every project check, and
+fails if any failed; it takes about two hours and up to 36 GB.
+``signoff run signoff/mpd.toml --release`` then judges the release bars on
+the same build. ``make ci`` is the test command of every landing, and
+The README lists the other targets. build/ may be a link to a folder outside
+the checkout.
