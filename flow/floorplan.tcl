@@ -69,6 +69,11 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set core_height $frozen_core_height
 set core_width  $frozen_core_width
+foreach {length step} [list $core_width $core_step_x $core_height $core_step_y] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        error "floorplan: the frozen core side of $length um is off the $step um step"
+    }
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set start_utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]

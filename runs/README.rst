@@ -30,6 +30,7 @@ r13   lookup columns lowered           global     +39.8       0         -       
                                        route
 r14   overload rule, trial layouts     route      +37.7       0         +4.3 shift  0         0      32,361     16d4558
 r15   causes of the hold buffers       analysis   -           -         -           -         -      -          b19f7db
+r16   first start, stopped             sign-off   -           -         -           -         -      32,361     6618a76
 r16   whole sign-off, clean checkout   sign-off   +46.8       0         +8.6        0         0      32,361     7decc1f
 r17   release run                      sign-off   +46.8       0         +8.6        0         0      32,361     59f19d4
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
@@ -40,6 +41,9 @@ report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
 free tracks left. r14's figures are the flow's own final timing of the
 trial layout of its last RTL change, and r15 analysed the layout of r12.
+The first start of r16 was stopped after its rebuilt check failed: the
+committed hand-off views came from a trial build that had been rebuilt on
+an older netlist (record r16).
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of

@@ -80,9 +80,26 @@ again only selects. The assertion a_stage_fill keeps the count at three or
 fewer, where the shift equals the old subtraction. The bench passes all
 twelve runs on the change.
 
-Not yet done
-============
+Trial layouts
+=============
 
-The protocol models still carry the candidate rule of their section 7, not
-the overload list. The layout figures of this RTL are in the run record of
-the closing layout.
+Four trial layouts were built from the working netlists in build folders of
+their own. The first, with scan inputs launched on all three functional
+clocks, read -160.8 ps of setup and -20.5 ps of hold on apb_clk: scan_in[11]
+reached an apb_clk chain head from qe_clk, a pair of clocks without a
+crossing bound. Commit 0ca07c7 launches the scan inputs on core_clk alone.
+The second showed shift hold at FF of +0.3 ps after an ECO that aimed at
+5 ps, since the nets it routed again gave back up to 4 ps, and the ECO now
+aims at 10 ps (+5.4 ps on the next try). The third read the +6.2 ps of the
+stage count above, and the fourth +37.7 ps on core_clk and +37.8 ps on
+qe_clk at SS in the flow's own timing. A sign-off IR run on the third
+(``--only ir``) read 2.36% on VDD with the tables' sparser straps of r13,
+within the 3% limit.
+
+Models and layout
+=================
+
+When this RTL was made, the protocol models still carried the candidate
+rule of their section 7; commit 27b82a3 brought both to the overload list
+(Protocol model checks, section 7). The figures of the signed-off layout of
+this RTL are in run record r16.

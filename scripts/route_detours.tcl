@@ -345,8 +345,11 @@ if {[info exists ::env(DETOUR_ECO_LOG)] && $::env(DETOUR_ECO_LOG) ne ""} {
     set text [file_text $::env(DETOUR_ECO_LOG)]
     set eco_report [file join [file dirname [file dirname $::env(DETOUR_ECO_LOG)]] reports 7_eco.rpt]
     set eco_text [expr {[file exists $eco_report] ? [file_text $eco_report] : ""}]
+    # The ECO prints its slew line only when it found a slew or load miss,
+    # so the line may be absent only where its report gives none before it.
+    set misses_before [regexp -inline -line {^slew and load misses\s+(\d+)} $eco_text]
     if {![regexp {eco: (\d+) drivers upsized, (\d+) strong buffers inserted for slew} $text -> upsized buffered]} {
-        if {![string match "*Nothing to repair*" $eco_text]} {
+        if {![string match "*Nothing to repair*" $eco_text] && [lindex $misses_before 1] ne "0"} {
             error "route_detours: no slew repair line in $::env(DETOUR_ECO_LOG)"
         }
         set upsized  0
