@@ -43,8 +43,12 @@ own, an ECO that repairs both modes, the hand-off views and the project faults
 Release 1.0 is the last commit of the repository that carries this section.
 Its layout and the files that sign-off reads are those of the commits given
 in the following table. After 59f19d4 the commits change documents and the
-protocol models, and commit 8ed05d5 adds one step to the bench run
-late_splice, on which the sign-off functions were run again.
+protocol models, commit 8ed05d5 adds one step to the bench run late_splice,
+on which the sign-off functions were run again, and commit d3b79a5 adds a
+check of the frozen core to the floorplan script. A rebuild of d3b79a5 from
+an empty build folder gave a final DEF and netlist equal to r16's, apart
+from the tools' stamp lines, and hand-off views equal to the committed
+ones.
 
 =====  =======  ===========================================  ===============
 Run    Commit   Command                                      Verdict

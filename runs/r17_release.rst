@@ -46,3 +46,8 @@ gatesim in a run of its own on r16's netlists)::
 
 The release faults were not planted again on that bench, which only adds
 steps to late_splice. The whole release run was not repeated on 8ed05d5.
+
+Commit d3b79a5 then added a check of the frozen core to the floorplan
+script. ``make gds`` on it, from an empty build folder, gave a final DEF and
+netlist equal to those of r16 apart from the tools' stamp lines, and
+``make handoff`` on that build gave views equal to the committed ones.
