@@ -26,6 +26,9 @@ EQUIV_LIBERTY       = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPL
                           $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
                       $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
 
+# Synthesis stages that guide the check, those of the netlist's own RTL
+EQUIV_STAGES       ?= $(SYNTH_DIR)/stages
+
 # Empty: the newest of the routed netlist, the stage databases and the
 # synthesized netlist. A database is written out as a netlist first.
 EQUIV_NETLIST      ?=
@@ -80,8 +83,8 @@ equiv_list   = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(1))
 define equiv_run
 	@rm -rf $(1)/in $(1)/exit $(1)/report.json $(1)/eqcheck.log
 	@mkdir -p $(1)/in
-	@test -d $(SYNTH_DIR)/stages || { echo "equiv: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
-	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	@test -d $(EQUIV_STAGES) || { echo "equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	@cp -r $(EQUIV_STAGES) $(1)/in/stages
 	@cp $(EQUIV_REF) $(1)/in/ref.v
 	@cp $(EQUIV_REF).boxes $(1)/in/ref.v.boxes
 	@tclsh tools/equiv_netlist.tcl $(1)/last.v $(1)/in/net.v $(EQUIV_TOP) "$(EQUIV_REMOVED)" $(2)
