@@ -426,15 +426,16 @@ $(SIM_CELLS):
 	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
 
 # Each run of the testbench is one entry of the bench's plusargs in
-# design.json, compiled and run by the simulator with its own log. A run
+# DESIGN_JSON, compiled and run by the simulator with its own log. A run
 # passes when the simulator exits 0, its log shows no $error, $fatal or
 # failed assertion, and its last verdict line is BENCH PASS. BENCH_RTL is
 # put before the RTL paths to run a copy of the RTL, and BENCH_ONLY names
 # the plusargs of a single run.
-BENCH_DIR   := build/bench
+BENCH_DIR   ?= build/bench
 BENCH_RTL   ?=
 BENCH_ONLY  ?=
-design_json  = python3 -c 'import json; d = json.load(open("design.json")); print($(1))'
+DESIGN_JSON ?= design.json
+design_json  = python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))'
 
 define bench_files
 mkdir -p $(BENCH_DIR); \
@@ -602,6 +603,8 @@ xcheck-bad: $(RTL_FILES) $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv 
 .PHONY: handoff handoff-commit handoff-check handoff-check-bad
 
 HANDOFF_DIR       := build/handoff
+HANDOFF_FLOW      ?= $(FLOW_BUILD)
+HANDOFF_COMMIT    ?= handoff
 HANDOFF_CHECK     := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_SDC       := $(HANDOFF_DIR)/mpd_func.sdc
@@ -612,10 +615,11 @@ HANDOFF_VIEWS     := $(HANDOFF_LAYOUT) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIB
                      mpd_func.sdc mpd_shift.sdc skew_schedule.csv)
 HANDOFF_COMMITTED := mpd.lef $(HANDOFF_LIBS)
 
-# The views read build/flow as it stands and never start a flow stage, so
-# make gds comes first. A stamp holds a hash of the routed files.
-handoff_inputs.routed := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
-handoff_inputs.gds    := $(FLOW_BUILD)/final.gds
+# The views read HANDOFF_FLOW (build/flow, or the ECO's build) as it stands
+# and never start a flow stage, so make gds comes first. A stamp holds a
+# hash of the routed files.
+handoff_inputs.routed := $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.spef
+handoff_inputs.gds    := $(HANDOFF_FLOW)/final.gds
 
 $(HANDOFF_DIR)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -626,7 +630,7 @@ $(HANDOFF_DIR)/%.stamp: FORCE
 define run_handoff
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@start=$$(date +%s); \
-	if ! HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) $(2) \
+	if ! FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) $(2) \
 	    $(PNR) $(PNR_FLAGS) scripts/$(3) > $(HANDOFF_DIR)/logs/$(1).log 2>&1; then \
 	    tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; fi; \
 	echo "handoff $(1) took $$(( $$(date +%s) - start )) s"
@@ -635,10 +639,10 @@ endef
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF_DIR)/mpd.gds: $(HANDOFF_DIR)/gds.stamp
-	cp $(FLOW_BUILD)/final.gds $@
+	cp $(HANDOFF_FLOW)/final.gds $@
 
 $(HANDOFF_DIR)/mpd.spef: $(HANDOFF_DIR)/routed.stamp
-	cp $(FLOW_BUILD)/final.spef $@
+	cp $(HANDOFF_FLOW)/final.spef $@
 
 $(HANDOFF_DIR)/mpd_func.sdc: $(SDC)
 	@mkdir -p $(@D)
@@ -672,8 +676,8 @@ $(HANDOFF_DIR)/mpd_%.lib: $(HANDOFF_DIR)/routed.stamp $(HANDOFF_DIR)/model/mpd_f
 
 # Only the abstract and the models are committed, and only after the check.
 handoff-commit: handoff-check
-	@mkdir -p handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
+	@mkdir -p $(HANDOFF_COMMIT)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_COMMIT)/
 
 # ============================================================================
 # Hand-off check
@@ -709,7 +713,7 @@ $(HANDOFF_CHECK)/reference_%.txt: $(handoff_flat_inputs)
 
 # $(call run_top,CORNER,LIBERTY,RESULTS,LOG)
 define run_top
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CORNER=$(1) HANDOFF_LIB=$(2) \
+	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CORNER=$(1) HANDOFF_LIB=$(2) \
 	    HANDOFF_LEF=$(HANDOFF_DIR)/mpd.lef HANDOFF_TOP=$(HANDOFF_TOP) SDC=$(HANDOFF_SDC) \
 	    HANDOFF_BUDGET_FILE=$(HANDOFF_CHECK)/budgets_$(1).sdc HANDOFF_FLAT=$(HANDOFF_CHECK)/flat_$(1).txt \
 	    HANDOFF_REFERENCE=$(HANDOFF_CHECK)/reference_$(1).txt HANDOFF_RESULTS=$(3) \
@@ -731,10 +735,10 @@ $(HANDOFF_CHECK)/chains.txt: $(HANDOFF_DIR)/mpd.v scripts/scan_chains.tcl
 handoff-check: handoff $(HANDOFF_CHECK)/chains.txt $(foreach corner,$(HANDOFF_CHECK_CORNERS), \
                    $(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/reference_$(corner).txt)
 	@failed=0; start=$$(date +%s); \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_LEF=$(HANDOFF_DIR)/mpd.lef \
+	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_LEF=$(HANDOFF_DIR)/mpd.lef \
 	    $(PNR) $(PNR_FLAGS) scripts/handoff_lef.tcl > $(HANDOFF_CHECK)/lef.log 2>&1; \
 	$(call show_session,$(HANDOFF_CHECK)/lef.log); \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CHAINS=$(HANDOFF_CHECK)/chains.txt \
+	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CHAINS=$(HANDOFF_CHECK)/chains.txt \
 	    $(PNR) $(PNR_FLAGS) scripts/handoff_netlist.tcl > $(HANDOFF_CHECK)/netlist.log 2>&1; \
 	$(call show_session,$(HANDOFF_CHECK)/netlist.log); \
 	for corner in $(HANDOFF_CHECK_CORNERS); do \
@@ -760,18 +764,231 @@ handoff-check-bad: handoff $(HANDOFF_CHECK)/chains.txt $(HANDOFF_CHECK)/flat_ss.
 	@grep -E "^FAIL ss setup sq_out " $(HANDOFF_BAD)/top_ss.log | grep -qF "at $(HANDOFF_BAD_PIN) " || \
 	    { echo "handoff-check-bad: the miss is not at $(HANDOFF_BAD_PIN)"; exit 1; }
 	tclsh tests/handoff/damage_view.tcl lef $(HANDOFF_DIR)/mpd.lef $(HANDOFF_BAD)/mpd.lef
-	@if HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_LEF=$(HANDOFF_BAD)/mpd.lef \
+	@if FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_LEF=$(HANDOFF_BAD)/mpd.lef \
 	    $(PNR) $(PNR_FLAGS) scripts/handoff_lef.tcl > $(HANDOFF_BAD)/lef.log 2>&1; then \
 	    echo "handoff-check passed an abstract with a moved pin"; exit 1; fi
 	@grep -E "^FAIL lef: .* apb_clk has other shapes" $(HANDOFF_BAD)/lef.log || { tail -n 20 $(HANDOFF_BAD)/lef.log; exit 1; }
 	@mkdir -p $(HANDOFF_BAD)/scan
 	tclsh tests/handoff/damage_view.tcl scan $(HANDOFF_DIR)/mpd_scan.txt $(HANDOFF_BAD)/scan/mpd_scan.txt
 	@cp $(HANDOFF_DIR)/mpd_pg.v $(HANDOFF_DIR)/mpd_shift.sdc $(HANDOFF_BAD)/scan/
-	@if HANDOFF_DIR=$(HANDOFF_BAD)/scan HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CHAINS=$(HANDOFF_CHECK)/chains.txt \
+	@if FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_BAD)/scan HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_CHAINS=$(HANDOFF_CHECK)/chains.txt \
 	    $(PNR) $(PNR_FLAGS) scripts/handoff_netlist.tcl > $(HANDOFF_BAD)/scan.log 2>&1; then \
 	    echo "handoff-check passed a scan description with a short chain"; exit 1; fi
 	@grep -E "^FAIL scan: .* differing at scan_in" $(HANDOFF_BAD)/scan.log || { tail -n 20 $(HANDOFF_BAD)/scan.log; exit 1; }
 	@echo "handoff-check rejects the model without the arc of $(HANDOFF_BAD_PIN), the moved pin and the short chain"
+
+# ============================================================================
+# Release 1.1 functional ECO
+# ============================================================================
+
+# The frozen RTL, bench and model of release 1.0 stay as they are. Release
+# 1.1 is the patches of eco/, applied in order to a copy under build/eco/src,
+# never to the tree. The copy is made again when a patch or a copied file
+# changes its content.
+ECO_DIR      := build/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPIED   := rtl tb model
+ECO_JSON     := eco/design.json
+
+include tools/eco.mk
+
+.PHONY: eco-src eco-bench
+
+$(ECO_DIR)/src.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_PATCHES); find $(ECO_COPIED) -type f | sort | xargs sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/done: $(ECO_DIR)/src.stamp
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco-src: $(ECO_SRC)/done
+
+# The bench of release 1.1 runs the patched bench and model on the patched RTL.
+eco-bench: $(ECO_SRC)/done
+	@$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench
+
+# ============================================================================
+# Release 1.1 layout
+# ============================================================================
+
+# The registers whose next state the patch changes: the decode reason and
+# the page entry select, which follow the MALFORMED rule, and the check
+# stage's pass, which drops a zero-length write. The equivalence check of
+# the result against the patched RTL fails if one is missing.
+ECO_REGISTERS := u_front.u_ingress.decode_reason* u_front.u_ingress.decode_entry_select* \
+                 u_front.u_lookup.chk_valid*
+ECO_FLOW      := $(ECO_DIR)/flow
+ECO_CONE      := $(ECO_DIR)/cone.tcl
+ECO_LEFS      := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_LIBERTY   := $(foreach vt,L SL R,$(foreach group,AO OA SIMPLE INVBUF, \
+                     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
+
+.PHONY: eco-cone eco-layout eco-gds
+
+# The cones of the patched netlist, the bounds of the ECO derived from them,
+# and the part of the cones that the routed design lacks, with the routed
+# nets that it reads.
+$(ECO_CONE) $(ECO_DIR)/cone.rpt &: $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.odb eco/cone.py
+	python3 eco/cone.py --new $(ECO_SYNTH_NETLIST) --routed $(FLOW_BUILD)/final.v \
+	    --registers $(ECO_REGISTERS) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	    --tcl $(ECO_CONE) --report $(ECO_DIR)/cone.rpt
+
+eco-cone: $(ECO_CONE)
+
+eco_stamp_inputs.eco   := $(ECO_CONE) $(FLOW_BUILD)/final.odb $(FLOW_SDC) eco/layout.tcl flow/settings.tcl \
+                          flow/cts_common.tcl flow/route_common.tcl
+eco_stamp_inputs.fill  := $(ECO_FLOW)/eco.stamp flow/settings.tcl flow/route_common.tcl flow/fill.tcl
+eco_stamp_inputs.final := $(ECO_FLOW)/fill.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+                          flow/route_common.tcl flow/final.tcl scripts/slack_report.tcl constraints/mpd_shift.sdc
+eco_stamp_inputs.gds   := $(ECO_FLOW)/final.stamp scripts/gds_merge.py
+
+$(ECO_FLOW)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR) $(FLOW_HOME)"; sha256sum $(eco_stamp_inputs.$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/eco.stamp:   $(ECO_CONE) $(FLOW_BUILD)/final.odb
+$(ECO_FLOW)/fill.stamp:  $(ECO_FLOW)/7_eco.odb
+$(ECO_FLOW)/final.stamp: $(ECO_FLOW)/8_fill.odb
+$(ECO_FLOW)/gds.stamp:   $(ECO_FLOW)/final.odb
+
+# $(call run_eco_stage,NAME,SCRIPT,ENVIRONMENT)
+define run_eco_stage
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@echo "eco stage $(1)"
+	@start=$$(date +%s); \
+	if ! FLOW_BUILD=$(ECO_FLOW) $(3) $(PNR) $(PNR_FLAGS) $(2) > $(ECO_FLOW)/logs/$(1).log 2>&1; then \
+	    tail -n 30 $(ECO_FLOW)/logs/$(1).log; exit 1; fi; \
+	echo "eco stage $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# The ECO starts from the routed release 1.0 database, with the flow
+# constraints of both modes. Fill and the final stage are those of the flow.
+$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/eco.stamp
+	$(call run_eco_stage,7_eco,eco/layout.tcl,ECO_START=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_SDC) ECO_CONE=$(ECO_CONE))
+
+$(ECO_FLOW)/8_fill.odb: $(ECO_FLOW)/fill.stamp
+	$(call run_eco_stage,8_fill,flow/fill.tcl,)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.stamp
+	$(call run_eco_stage,final,flow/final.tcl,)
+	$(call run_eco_stage,slack_report_func_ss,scripts/slack_report.tcl,SLACK_CORNER=ss SLACK_MODE=func)
+	$(call run_eco_stage,slack_report_func_ff,scripts/slack_report.tcl,SLACK_CORNER=ff SLACK_MODE=func)
+	$(call run_eco_stage,slack_report_shift_ss,scripts/slack_report.tcl,SLACK_CORNER=ss SLACK_MODE=shift)
+	$(call run_eco_stage,slack_report_shift_ff,scripts/slack_report.tcl,SLACK_CORNER=ff SLACK_MODE=shift)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "eco stage gds"
+	@if ! $(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_FLOW)/final.def --top mpd --tech $(GDS_TECH) \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    > $(ECO_FLOW)/logs/gds.log 2>&1; then tail -n 30 $(ECO_FLOW)/logs/gds.log; exit 1; fi
+
+eco-layout: $(ECO_FLOW)/final.odb
+eco-gds: $(ECO_FLOW)/final.gds
+
+# ============================================================================
+# Release 1.1 checks
+# ============================================================================
+
+# The project's own checks of release 1.0, each run on the ECO's database
+# with the same scripts, constraints and targets. Results go under
+# build/eco, and the committed skew schedule is only read.
+.PHONY: eco-clock-report eco-check-floorplan eco-flow-gate eco-equiv eco-xcheck eco-scan-sim \
+        eco-handoff eco-handoff-check eco-handoff-commit eco-checks
+
+ECO_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
+
+# The tree is that of release 1.0, so its report and offsets must hold as
+# they did, with the cone loads on the clock nets' neighbours.
+eco-clock-report: $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_DIR)/clock
+	@cp $(SKEW_SCHEDULE) $(ECO_DIR)/clock/skew_schedule.csv
+	@failed=0; \
+	for corner in ss ff; do \
+	    offsets=$(ECO_DIR)/clock/clock_offsets_$$corner.csv; \
+	    log=$(ECO_DIR)/clock/clock_report_$$corner.log; \
+	    rm -f $$offsets; \
+	    FLOW_BUILD=$(ECO_FLOW) CLOCK_CORNER=$$corner CLOCK_DB=$(ECO_FLOW)/final.odb CLOCK_OFFSETS=$$offsets \
+	        SKEW_SCHEDULE=$(ECO_DIR)/clock/skew_schedule.csv \
+	        $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^(PASS|FAIL|INFO)" $$log; \
+	done; \
+	tclsh scripts/clock_schedule.tcl $(ECO_DIR)/clock/skew_schedule.csv \
+	    $(ECO_DIR)/clock/clock_offsets_ss.csv $(ECO_DIR)/clock/clock_offsets_ff.csv || failed=1; \
+	exit $$failed
+
+# The outline and start utilization are those of release 1.0, and the
+# placed targets are judged on the ECO's final layout.
+eco-check-floorplan: $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_DIR)/logs
+	@failed=0; \
+	for check in floorplan:$(FLOW_BUILD)/3_pdn.def placed:$(ECO_FLOW)/final.def; do \
+	    log=$(ECO_DIR)/logs/check_$${check%%:*}.log; \
+	    CHECK_STAGE=$${check%%:*} CHECK_DEF=$${check#*:} $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	        > $$log 2>&1 || failed=1; \
+	    grep -E "^(PASS|FAIL|INFO|check_floorplan)" $$log; \
+	done; \
+	exit $$failed
+
+eco-flow-gate: $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_DIR)/gate
+	@for corner in ss ff; do \
+	    rm -f $(ECO_DIR)/gate/$$corner.txt; \
+	    FLOW_BUILD=$(ECO_FLOW) $(call run_gate,$$corner,$(ECO_FLOW)/final.odb,$(ECO_DIR)/gate/$$corner.txt,$(SDC),$(ECO_DIR)/gate/$$corner.log); \
+	done; \
+	sh scripts/flow_gate_check.sh signoff/pending $(ECO_DIR)/gate/ss.txt $(ECO_DIR)/gate/ff.txt
+
+# The routed netlist of the ECO against the patched RTL, guided by the
+# synthesis of the patched RTL
+eco-equiv: $(ECO_FLOW)/final.odb $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_DIR)/equiv RTL_FILES="$(ECO_RTL_LIST)" \
+	    EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_NETLIST=$(ECO_FLOW)/final.v
+
+# The patched RTL and the ECO's routed netlist from X through the resets
+eco-xcheck: $(ECO_FLOW)/final.odb $(ECO_SRC)/done $(ECO_DIR)/xcheck/kit_cells_L.v $(ECO_DIR)/xcheck/kit_cells_SL.v \
+            tests/xcheck/reset_x_tb.sv
+	@$(call xcheck_rtl_files,$(ECO_RTL_LIST),$(ECO_DIR)/xcheck/rtl_files.f)
+	@{ ls macros/*.sv; echo $(KIT_MODELS) | tr ' ' '\n'; \
+	   echo $(ECO_DIR)/xcheck/kit_cells_L.v $(ECO_DIR)/xcheck/kit_cells_SL.v $(ECO_FLOW)/final.v \
+	        tests/xcheck/reset_x_tb.sv | tr ' ' '\n'; } > $(ECO_DIR)/xcheck/netlist_files.f
+	@failed=0; \
+	$(call run_xcheck,sim_rtl,$(ECO_DIR)/xcheck/rtl_files.f,$(ECO_DIR)/xcheck/rtl.log,patched RTL) || failed=1; \
+	$(call run_xcheck,sim_gates,$(ECO_DIR)/xcheck/netlist_files.f,$(ECO_DIR)/xcheck/netlist.log,$(ECO_FLOW)/final.v) || failed=1; \
+	exit $$failed
+
+eco-scan-sim: $(ECO_FLOW)/final.odb
+	@$(MAKE) --no-print-directory scan-sim SCAN_DB=$(ECO_FLOW)/final.odb SCAN_DIR=$(ECO_DIR)/scan
+
+# Hand-off views of release 1.1, from the ECO's database. Only the abstract
+# and the models are committed, under handoff/1.1.
+eco-handoff: $(ECO_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff
+
+eco-handoff-check: $(ECO_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff
+
+eco-handoff-commit: $(ECO_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff-commit HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	    HANDOFF_COMMIT=handoff/1.1
+
+# Every check runs whatever the ones before gave.
+eco-checks:
+	@failed=0; \
+	for check in eco-clock-report eco-check-floorplan eco-flow-gate eco-equiv eco-xcheck eco-handoff-check \
+	             eco-scan-sim; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { failed=1; echo "== $$check FAILED"; }; \
+	done; \
+	exit $$failed
 
 # ============================================================================
 # Continuous integration
@@ -788,15 +1005,28 @@ ci:
 # Sign-off
 # ============================================================================
 
-# Everything is rebuilt from the committed files to GDS, then the whole
-# sign-off run and the project's own checks of the targets that it does not
-# measure. One whole run at a time: it takes about two hours and 36 GB.
-# Every check runs whatever the ones before gave, and the target fails if
-# any failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Everything is rebuilt from the committed files to GDS: release 1.0, then
+# the release 1.1 ECO on its routed database. The whole sign-off run of
+# release 1.1 follows, then the project's own checks of the targets that it
+# does not measure, on the ECO's database. One whole run at a time: it takes
+# about two hours and 36 GB. Every check runs whatever the ones before gave,
+# and the target fails if any failed. SIGNOFF_FLAGS=--record writes the
+# rows of mpd_eco in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 signoff:
+	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR)
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) eco-handoff
+	@failed=0; \
+	signoff run signoff/mpd_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) eco-checks || failed=1; \
+	exit $$failed
+
+# Release 1.0 as it was signed off, from its own configuration
+signoff-1.0:
 	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR)
 	$(MAKE) gds
 	$(MAKE) handoff

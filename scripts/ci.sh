@@ -28,22 +28,24 @@ step() {
 
 # A sign-off run passes on exit 0 (PASS, OPEN or PARTIAL) and fails on FAIL
 # or ERROR.
-signoff_step() {
-    local name=$1
-    shift
-    step "$name" signoff run signoff/mpd.toml "$@"
-}
-
 # ============================================================================
 # Function, in the background beside the flow
 # ============================================================================
 
-signoff run signoff/mpd.toml --only lock,design,bench,coverage,mutants \
+# Release 1.1 is the patched copy under build/eco, which the function checks
+# read. Release 1.0 keeps its lock, design and bench checks.
+step eco-src make eco-src
+
+signoff run signoff/mpd_eco.toml --only lock,design,bench,coverage,mutants \
     --out "$CI_DIR/signoff-function" > "$CI_DIR/signoff-function.log" 2>&1 &
 function_job=$!
 
+signoff run signoff/mpd.toml --only lock,design,bench \
+    --out "$CI_DIR/signoff-1.0-bench" > "$CI_DIR/signoff-1.0-bench.log" 2>&1 &
+bench_1_0_job=$!
+
 # ============================================================================
-# Flow at full size through detailed routing
+# Release 1.0 flow at full size through detailed routing
 # ============================================================================
 
 step flow make final
@@ -56,19 +58,37 @@ step scan-sim make scan-sim SCAN_DB=build/flow/final.odb
 step xcheck make xcheck
 
 # ============================================================================
-# Function result
+# Release 1.1 ECO on the routed database
 # ============================================================================
 
-start=$(date +%s)
-if wait "$function_job"; then
-    echo "PASS signoff-function ($(( $(date +%s) - start )) s after the flow)"
-    passed=$((passed + 1))
-else
-    echo "FAIL signoff-function, last lines of $CI_DIR/signoff-function.log:"
-    tail -n 25 "$CI_DIR/signoff-function.log" | sed 's/^/    /'
-    failed=$((failed + 1))
-fi
-grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "$CI_DIR/signoff-function.log" | sed 's/^/    /'
+step eco-layout make eco-gds
+step eco-frozen signoff run signoff/mpd_eco.toml --only frozen --out "$CI_DIR/signoff-eco-frozen"
+step eco-equiv make eco-equiv
+step eco-check-floorplan make eco-check-floorplan
+step eco-flow-gate make eco-flow-gate
+step eco-scan-sim make eco-scan-sim
+step eco-xcheck make eco-xcheck
+
+# ============================================================================
+# Function results
+# ============================================================================
+
+# job_result NAME PID LOG
+job_result() {
+    local start=$(date +%s)
+    if wait "$2"; then
+        echo "PASS $1 ($(( $(date +%s) - start )) s after the flow)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $1, last lines of $3:"
+        tail -n 25 "$3" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+    grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "$3" | sed 's/^/    /'
+}
+
+job_result signoff-function "$function_job" "$CI_DIR/signoff-function.log"
+job_result signoff-1.0-bench "$bench_1_0_job" "$CI_DIR/signoff-1.0-bench.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,293 @@
+include = "signoff/mpd.limits.toml"
+design = "eco/design.json"
+
+# The timing audit searches from each port bit in turn, which takes about
+# 85 minutes on the routed layout, past the default time-out.
+patience = 3
+
+# Release 1.1 is the routed release 1.0 design with the cones of the
+# patched RTL. files.synth is the synthesized patched RTL.
+[files]
+synth = "build/eco/synth/mpd_synth.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+# ============================================================================
+# Frozen release 1.0 layout
+# ============================================================================
+
+# The ECO adds cells and wires only. The cells that lost every load once
+# the changed registers left their old cones are removed, and are the only
+# start cells that may be missing.
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the routed release 1.0 layout"
+except = [
+    "rebuffer7849",
+    "rebuffer7850",
+    "remap11617",
+    "u_front.u_ingress._03810_",
+    "u_front.u_ingress._04398_",
+    "u_front.u_ingress._04420_",
+    "u_front.u_ingress._04671_",
+    "u_front.u_ingress._06350_",
+    "u_front.u_ingress._06841_",
+    "u_front.u_ingress._06842_",
+    "u_front.u_ingress._06844_",
+    "u_front.u_ingress._06845_",
+    "u_front.u_ingress._06846_",
+    "u_front.u_ingress._06847_",
+    "u_front.u_ingress._06848_",
+    "u_front.u_ingress._06859_",
+    "u_front.u_ingress._06860_",
+    "u_front.u_ingress._06861_",
+    "u_front.u_ingress._06862_",
+    "u_front.u_ingress._06863_",
+    "u_front.u_ingress._06864_",
+    "u_front.u_ingress._06865_",
+    "u_front.u_ingress._06866_",
+    "u_front.u_ingress._06867_",
+    "u_front.u_ingress._06868_",
+    "u_front.u_lookup._07131_",
+    "u_front.u_lookup._07202_"
+]
+
+# Bounds derived from the cones before the first ECO run (make eco-cone)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 419
+
+[[goal]]
+figure = "nets_rerouted"
+max = 952
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpd_shift.sdc"]
+
+# ============================================================================
+# Ports beyond the specification's functional budgets
+# ============================================================================
+
+# In shift mode every data pin belongs to the tester on scan_clk. The pads
+# and test routing of the chip take 4 ns of the 10 ns cycle on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drive and load at every pin, as the integration notes give them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the 16 chains after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled only by the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["qe_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled only by the two-flop reset synchronizer of qe_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled only by the two-flop reset synchronizer of apb_clk"
+
+# Submission buffer pointers and slot queue numbers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_write.wptr_gray"]
+to = ["u_sb.u_read.u_wptr_sync.*"]
+reason = "write pointer in Gray code, one step at a time in every case, resets included"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_read.rptr_gray"]
+to = ["u_sb.u_write.u_rptr_sync.*"]
+reason = "committed read pointer in Gray code, one step at a time in every case, resets included"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sb.u_write.queue_slots"]
+reason = "a slot's queue number is written before the write pointer that covers it moves, and is read only behind the synchronized write pointer"
+
+# Pointer clear handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_write.clear_req"]
+to = ["u_sb.u_read.u_clear_req_sync.*"]
+reason = "pointer clear request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sb.u_read.clear_ack"]
+to = ["u_sb.u_write.u_clear_ack_sync.*"]
+reason = "pointer clear acknowledge, a level held until the request falls"
+
+# APB access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_apb.req"]
+to = ["u_ctrl.u_regs.u_req_sync.*"]
+reason = "APB access request, a four-phase level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_apb.req_write", "u_ctrl.u_apb.req_addr", "u_ctrl.u_apb.req_wdata"]
+reason = "access direction, address and write data, stable while the request is high and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_regs.ack"]
+to = ["u_ctrl.u_apb.u_ack_sync.*"]
+reason = "APB access acknowledge, a four-phase level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_regs.ack_rdata", "u_ctrl.u_regs.ack_error"]
+reason = "read data and error flag, stable while the acknowledge is high and taken only behind the synchronized acknowledge"
+
+# Interrupt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_regs.irq_level"]
+to = ["u_ctrl.u_apb.u_irq_sync.*"]
+reason = "error log not empty and enabled, a level that apb_irq follows a few cycles late"
+
+# Reset notices
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.rst"]
+to = ["u_ctrl.u_apb.u_core_notice_sync.*"]
+reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_qe_rst_sync.rst"]
+to = ["u_sb.u_write.u_qe_notice_sync.*"]
+reason = "qe reset notice, a level held for the whole reset, which starts the pointer clear"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The header fields that the block does not use (TC, TD, TH, LN, attributes,
+# AT, Tag and the two low bits of DW3) and the Execute Requested bit and two
+# reserved bits of the PASID prefix are ignored, as the interface
+# specification states. The APB
+# slave starts an access in its setup phase and holds pready low until the
+# core domain answers, which is always later than the access phase begins, so
+# apb_penable carries no information it needs.
+[[allow]]
+what = "unread_input"
+names = [
+    "tlp_hdr[96]",
+    "tlp_hdr[97]",
+    "tlp_hdr[40]",
+    "tlp_hdr[41]",
+    "tlp_hdr[42]",
+    "tlp_hdr[43]",
+    "tlp_hdr[44]",
+    "tlp_hdr[45]",
+    "tlp_hdr[46]",
+    "tlp_hdr[47]",
+    "tlp_hdr[15]",
+    "tlp_hdr[16]",
+    "tlp_hdr[17]",
+    "tlp_hdr[18]",
+    "tlp_hdr[19]",
+    "tlp_hdr[20]",
+    "tlp_hdr[21]",
+    "tlp_hdr[22]",
+    "tlp_hdr[23]",
+    "tlp_hdr[10]",
+    "tlp_hdr[11]",
+    "tlp_hdr[12]",
+    "tlp_hdr[13]",
+    "tlp_pfx[20]",
+    "tlp_pfx[22]",
+    "tlp_pfx[23]",
+    "apb_penable"
+]
+reason = "ignored TLP header and prefix fields, and apb_penable, which the slave does not need"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The abstract and the timing models of release 1.1 are committed. make
+# eco-handoff writes them from the ECO's database, and make
+# eco-handoff-commit copies them here.
+[[rebuilt]]
+committed = "handoff/1.1/mpd.lef"
+built = "build/eco/handoff/mpd.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/mpd_*.lib"
+built = "build/eco/handoff/mpd_*.lib"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# The patched copy with the release 1.0 MALFORMED rule back must fail the
+# bench.
+[[fault]]
+patch = "tests/faults/eco_zero_length_malformed.patch"
+fails = "bench"
