@@ -111,10 +111,20 @@ R17  Every context is open, more doorbells expire    high      Fixed. Discard en
 R18  A discard entry outlives a table write of its   medium    Fixed. The table token also clears the discard      make -C formal old
      page, so the new owner's doorbell to that line            entries of the written page or interface, as the    (token_keeps_entry),
      is dropped as a late piece.                               models settle; entries store the interface.         +test=flush
+R19  A zero-length write (Length 1, First DW BE and  medium    Fixed in release 1.1 by a functional ECO. First DW  +test=zero_length,
+     Last DW BE both 0000b), which the PCI Express             BE 0 is MALFORMED only for Length above 1. A        +test=drops (random header
+     Base Specification allows, is dropped and                 zero-length write that passes every check is        step, kind 4 widened to
+     logged as MALFORMED. The false records raise              dropped at the check stage without a record and     two DWs)
+     apb_irq and can fill the log, so that real                never reaches the merge stage.
+     records are lost to OVERFLOW.
 ===  ==============================================  ========  ==================================================  ==========================
 
 R16 is closed with NUM_CONTEXTS at 56, which keeps 49 contexts open at full
-rate. R17 and R18 were found by the protocol models after the review.
+rate. R17 and R18 were found by the protocol models after the review. R19 is a
+departure of release 1.0 from the PCI Express Base Specification (Transaction
+Layer, First/Last DW Byte Enables rules). It is rated medium because no
+doorbell is lost, changed or reordered, and the harm is limited to false
+records, the interrupt they raise and the real records that a full log loses.
 
 2 Closure after the RTL freeze
 ==============================

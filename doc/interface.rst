@@ -141,7 +141,9 @@ tlp_data[32j+31:32j], for j from 0 to Length - 1, and byte b of a DW is bits
 [8b+7:8b]. With s = address[5:2], payload DW j goes to line DW s + j, which is
 line bytes 4(s + j) to 4(s + j) + 3. First DW BE applies to payload DW 0, Last
 DW BE to payload DW Length - 1, and every other DW has all 4 bytes enabled. The
-enabled bytes form the beat's byte-valid mask over the 64 bytes of the line.
+enabled bytes form the beat's byte-valid mask over the 64 bytes of the line. A
+zero-length write (Length 1 with First DW BE and Last DW BE both 0000b) enables
+no byte, and its mask is empty.
 
 The line address is address[63:6]. The page index is address[22:12], the line
 within the page is address[11:6], and the line tag is {page index, line}, which
@@ -163,9 +165,9 @@ Code  Name            Drop when
                       is dropped without a record, and a beat with tlp_sop at 1 always
                       starts a new TLP.
 2     NOT_MWR         the TLP is not a memory write
-3     MALFORMED       EP is 1, or Length is 0 or above 16, or First DW BE is 0, or
-                      Length is 1 and Last DW BE is not 0, or Length is above 1 and Last
-                      DW BE is 0
+3     MALFORMED       EP is 1, or Length is 0 or above 16, or Length is 1 and Last DW
+                      BE is not 0, or Length is above 1 and First DW BE or Last DW BE
+                      is 0
 4     CROSS_LINE      address[5:2] + Length is above 16
 5     PORTAL_OFF      CTRL.PORTAL_EN is 0
 6     OUT_OF_WINDOW   address[63:23] differs from {WIN_HI, WIN_LO[31:23]}
@@ -188,6 +190,19 @@ Code  Name            Drop when
 
 A beat that passes all checks carries the global queue (queue base + page
 queue) mod 4096. A PASID that is present but not required is ignored.
+
+A zero-length write (section 2.4) is legal under the PCI Express Base
+Specification (Transaction Layer, First/Last DW Byte Enables rules). Release
+1.0 logged it as MALFORMED. From release 1.1 it is checked against codes 1 to
+12 as every write is, and one that fails is dropped and logged under the lowest
+code that applies. One that passes every check is dropped in the lookup without
+a record, so codes 13 to 16 never apply to it. It opens, merges into, completes
+or flushes no context and restarts no timeout count. It makes, restarts or
+clears no discard or overload-list entry and does not set or restart the
+OVERLOAD flag. It changes no counter, register field or apb_irq, and writes no
+slot. Every other beat is handled as in release 1.0. The admission credit
+counts a zero-length write in flight as any other beat, so tlp_ready,
+throughput and latency do not change.
 
 4 Tables
 ========
@@ -254,7 +269,7 @@ replaces any value already held. A beat that misses opens a new context with
 its own bytes, its global queue and its interface. The queue of a beat takes no
 part in matching. A context is complete when all 64 bytes are valid, and a
 complete context no longer matches, so the next beat to that line opens a new
-context.
+context. A zero-length write never reaches the contexts (section 3).
 
 A doorbell is delivered when its line is complete. Its data is the last value
 written to each byte, and its queue is the global queue of the beat that
@@ -325,6 +340,11 @@ with the line tag of a discard entry are never dropped as OVERLOAD. A good
 split doorbell can therefore be dropped only after a context expired while
 every context was taken and every discard entry was in use, and then only if
 it goes to a listed line or meets the OVERLOAD flag.
+
+A zero-length write that passes the checks is dropped before it reaches either
+list (section 3). Its empty mask lies inside any missing bytes, but it is never
+dropped as DISCARD or OVERLOAD and leaves every entry and the flag as they
+were.
 
 5.4 Table writes
 ----------------
@@ -615,6 +635,13 @@ Overload-list entry and a beat                     A beat to the listed line tha
                                                    restarts the entry. A drop in the cycle of the discard tick that would
                                                    age the entry out restarts it instead. A beat in the cycle after the
                                                    overload flush already sees the line.
+Zero-length write and beats to its line            A zero-length write that passes the checks touches neither the open
+                                                   context of its line nor a discard or overload-list entry, wherever it
+                                                   falls (between the pieces of a split doorbell, beside a whole line or
+                                                   inside the missing bytes of a flushed doorbell). The other beats are
+                                                   handled as if it were absent, except that the admission credit counts
+                                                   it in flight as every beat. One that fails a check is logged
+                                                   (section 3).
 Table write and beats to its entry                 Beats accepted before the write are checked against the old entry, and
                                                    the open contexts, discard entries and overload-list entries of the
                                                    page or interface are then dropped. Beats accepted after it are

@@ -192,6 +192,21 @@ the lookup (PT, then IT addressed by the PT entry) each take one cycle. The
 lookup pipeline never stalls, because admission reserves a context for every
 beat in it (section 8).
 
+From release 1.1 the decode stage counts a First DW BE of 0 as malformed only
+when Length is not 1. A zero-length write (Length 1 with both byte enables
+0000b) is legal under the PCI Express Base Specification (Transaction Layer,
+First/Last DW Byte Enables rules), and release 1.0 logged it as MALFORMED. It
+now goes through the checks of stage 3 as every write does, and one that fails
+is logged under the lowest code that applies. For a beat that passes every
+check with an empty byte-valid mask, which only a zero-length write can have,
+the check stage raises neither the pass towards the merge stage (chk_valid) nor
+an error record. The beat leaves the pipeline there, and the merge stage never
+sees it. Until then it is counted in flight by the admission credit like any
+beat, as in release 1.0, so tlp_ready, throughput and latency do not change.
+The change was made as a functional ECO on the routed layout of release 1.0.
+Its outcome at the ports is given in the mpd Interface Specification, section
+3.
+
 A table write enters the lookup pipeline as a flush token in a cycle in which
 tlp_ready holds the port idle. The token moves in order with the beats, so
 beats accepted before the write are checked against the old entry and beats
@@ -236,7 +251,8 @@ signal stays out of the loop. The credit of section 8 keeps the offered context
 in reserve.
 
 A complete context no longer matches, so a repeated doorbell to the same line
-opens a new context. Only beats that passed the check reach the merge stage.
+opens a new context. Only beats that passed the check and enable at least one
+byte reach the merge stage (section 5).
 
 6.2 Timeout and flush
 ---------------------
@@ -433,6 +449,11 @@ A discard entry outlived a table write of its page, so that the new owner's
 first piece to that line was dropped. The models settle that the table token
 must also clear the discard entries of the written page or interface, as
 section 6.4 now states (R18).
+
+The models are unchanged for release 1.1. A zero-length write that passes the
+checks is dropped at the check stage and never reaches the merge stage, so
+the contexts, lists and ordering that the models hold see the same beats as in
+release 1.0.
 
 7 Ordering
 ==========
@@ -1032,9 +1053,11 @@ logic for one cycle. The discard entries later gained the interface number
 19,640 µm². The overload rule of sections 6.2 to 6.6 (design review R17),
 with four discard entries and an overload list of 8 lines, and the stage
 count of the submission read side that sq_ready only selects, bring it to
-83,148 cells, 18,618 registers and 19,879 µm². Section 6.3 gives the other
+83,128 standard cells (sign-off's figure synth_cells), 18,618 of them
+registers, and 20 macros, 19,879 µm² in all. Section 6.3 gives the other
 arrangements that were built. The breakdown by unit of that netlist is given
-in the following table.
+in the following table, whose cell counts hold the macros (83,148 instances
+in all).
 
 ==============================  ======  ===========
 Unit                            Cells   Area (µm²)
