@@ -6,7 +6,7 @@ mpd Release Notes, 1.0
 =========
 
 Release 1.0 of mpd is the MMIO portal decoder of the scalable-IOV NIC as one
-flat ASAP7 block: 83,148 synthesized cells and 20 SRAM macros in a die of
+flat ASAP7 block: 83,128 synthesized standard cells and 20 SRAM macros in a die of
 224.640 × 151.200 µm (33,966 µm², the outline frozen with the RTL), closed at
 1.05 GHz on core_clk with a scheduled clock skew, in modes func and shift at
 SS, TT and FF. The release holds the items listed in the following table.
@@ -80,7 +80,8 @@ following table.
 =============================  =====================  ==================================
 Target                         Limit                  Measured (r16)
 =============================  =====================  ==================================
-Size                           about 80,000 cells     83,148 synthesized cells
+Size                           about 80,000 cells     83,128 standard cells, 20 macros
+                                                      (synth_cells 83,128)
 Die area (outline goal)        33,966 µm²             33,966 µm², 224.640 × 151.200 µm
 Throughput                     1000 beats/kcycle      1000
 Latency to the slot write      10 core cycles         8 by design

@@ -30,9 +30,10 @@ r13   lookup columns lowered           global     +39.8       0         -       
                                        route
 r14   overload rule, trial layouts     route      +37.7       0         +4.3 shift  0         0      32,361     16d4558
 r15   causes of the hold buffers       analysis   -           -         -           -         -      -          b19f7db
-r16   first start, stopped             sign-off   -           -         -           -         -      32,361     6618a76
+r16a  first start of r16, stopped      sign-off   -           -         -           -         -      32,361     6618a76
 r16   whole sign-off, clean checkout   sign-off   +46.8       0         +8.6        0         0      32,361     7decc1f
 r17   release run                      sign-off   +46.8       0         +8.6        0         0      32,361     59f19d4
+r18   release 1.1 ECO, trial layouts   ECO        +11.8       0         +10.0       -         0      32,361     6983b5c
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16 and r17 the setup and hold
@@ -41,9 +42,10 @@ report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
 free tracks left. r14's figures are the flow's own final timing of the
 trial layout of its last RTL change, and r15 analysed the layout of r12.
-The first start of r16 was stopped after its rebuilt check failed: the
-committed hand-off views came from a trial build that had been rebuilt on
-an older netlist (record r16).
+The first start of r16, named r16a, was stopped after its rebuilt check
+failed: the committed hand-off views came from a trial build that had been
+rebuilt on an older netlist (record r16). r18's figures are the router's own
+timing of the ECO of release 1.1 (trial 4 of its record).
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
@@ -73,3 +75,4 @@ diagnosis, the fix and the figures before and after.
 - ``r15_hold_buffers.rst``
 - ``r16_closure_signoff.rst``
 - ``r17_release.rst``
+- ``r18_eco_trials.rst``

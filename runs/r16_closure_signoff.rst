@@ -8,7 +8,7 @@ hand-off views, the whole sign-off run and then every project check. The
 design carries the overload rule of r14, the lowered lookup columns of r13,
 the constraints that time the reset and scan inputs, the test control trees
 and the ECO of both modes. An earlier start of the same target on commit
-6618a76 was stopped after its rebuilt check failed: the committed views had
+6618a76, run r16a of the runs table, was stopped after its rebuilt check failed: the committed views had
 come from a trial build that had been rebuilt on an older netlist. The views
 of commit f303876 are those of that clean rebuild, and this run's rebuilt
 check found them equal.
@@ -78,7 +78,7 @@ of r12.
 =====================================  ==============  ==============
 Figure                                 r12             r16
 =====================================  ==============  ==============
-Synthesized cells                      80,205          83,148
+Synthesized instances, with 20 macros  80,205          83,148
 Starting utilization                   65.86%          66.67%
 Setup slack, worst                     +8.2 ps         +46.8 ps
 Hold slack, worst                      +6.9 ps         +8.6 ps
