@@ -956,7 +956,7 @@ eco-equiv: $(ECO_FLOW)/final.odb $(ECO_SYNTH_NETLIST)
 
 # The patched RTL and the ECO's routed netlist from X through the resets
 eco-xcheck: $(ECO_FLOW)/final.odb $(ECO_SRC)/done $(ECO_DIR)/xcheck/kit_cells_L.v $(ECO_DIR)/xcheck/kit_cells_SL.v \
-            tests/xcheck/reset_x_tb.sv
+            $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv
 	@$(call xcheck_rtl_files,$(ECO_RTL_LIST),$(ECO_DIR)/xcheck/rtl_files.f)
 	@{ ls macros/*.sv; echo $(KIT_MODELS) | tr ' ' '\n'; \
 	   echo $(ECO_DIR)/xcheck/kit_cells_L.v $(ECO_DIR)/xcheck/kit_cells_SL.v $(ECO_FLOW)/final.v \
