@@ -1,9 +1,143 @@
-==========================
-mpd Release Notes, 1.0
-==========================
+=====================
+mpd Release Notes
+=====================
 
-1 Content
-=========
+1 Release 1.1
+=============
+
+1.1 Change
+----------
+
+Release 1.1 lets a zero-length write through the checks. Release 1.0 dropped
+a memory write with Length 1 and both byte enables 0000b as MALFORMED and
+logged a record, although the PCI Express Base Specification (Transaction
+Layer, First/Last DW Byte Enables rules) allows it. From release 1.1 a First
+DW BE of 0 is MALFORMED only above one DW, and a zero-length write that passes
+every check is dropped at the check stage without a record, so it reaches no
+context, list, counter or slot (mpd Interface Specification, section 3; mpd
+Design Review, R19). Every other beat behaves as in release 1.0.
+
+1.2 ECO
+-------
+
+The frozen RTL, bench, model, constraints, flow and sign-off configuration of
+release 1.0 are unchanged, and ``make gds`` rebuilds its routed database. The
+change is held as patches in eco/ (RTL, reference model, bench), which make
+applies to a copy under build/eco. The ECO stage (eco/layout.tcl) reads the
+routed release 1.0 database, copies into it the part of the changed
+registers' cones that it lacks, sweeps the gates that lost every load, places
+the new cells with every release 1.0 cell locked, routes the touched nets and
+repairs setup by sizing. The flow's fill and final stages follow. The
+following table gives the ECO's figures in run r19, against the bounds that
+were derived from the whole cones before the first ECO run (run record r18).
+
+=================  ========  =========
+Figure             Measured  Bound
+=================  ========  =========
+Changed registers  13        -
+cells_added        51        419
+cells_removed      27        -
+cells_resized      1         -
+cells_moved        0         0
+nets_rerouted      282       952
+=================  ========  =========
+
+1.3 Sign-off
+------------
+
+Release 1.1 is commit af1525c. The runs that signed it off are given in the
+following table, both on that commit. The commits after it change documents
+and the record of r19 (runs/signoff.csv) only.
+
+=====  =======  ===========================================  ===============
+Run    Commit   Command                                      Verdict
+=====  =======  ===========================================  ===============
+r19    af1525c  make signoff SIGNOFF_FLAGS=--record, from a  SIGNOFF PASS,
+                clean checkout                               31 checks;
+                                                             project checks
+                                                             all passed
+r20    af1525c  signoff run signoff/mpd_eco.toml --release,  SIGNOFF PASS,
+                on the build of r19                          32 checks, 1
+                                                             fault, record
+                                                             matched
+=====  =======  ===========================================  ===============
+
+signoff/mpd_eco.toml includes the locked limits unchanged. Its [frozen]
+table starts from the rebuilt release 1.0 database and keeps pins, pin
+order, outline, placement and clock tree, with the 27 swept cells as the only
+start cells that may be missing, and its goals hold cells_moved at 0 and
+cells_added and nets_rerouted within the bounds of the table above. Its
+project fault restores the release 1.0 MALFORMED rule in the patched copy,
+and the bench fails on it.
+
+1.4 Targets
+-----------
+
+The targets of the specification are given in the following table with the
+figures of release 1.1 and of release 1.0 (r16). Slack, slew, drop and power
+of release 1.1 are sign-off's figures of r20, and the clock figures come from
+the project's clock report in r19, on the same build.
+
+=============================  =====================  ==================  ==================
+Target                         Limit                  Release 1.1         Release 1.0 (r16)
+=============================  =====================  ==================  ==================
+Die area (outline goal)        33,966 µm²             33,966 µm²          33,966 µm²
+Throughput                     1000 beats/kcycle      1000                1000
+Setup at SS with 5% OCV        0 ps                   +29.2 ps func       +46.8 ps func
+Hold at SS, TT and FF          0 ps                   +8.6 ps (shift,     +8.6 ps (shift,
+                                                      FF)                 FF)
+Insertion, core_clk, qe_clk    380 ps                 352.2, 276.7 ps     352.2, 276.7 ps
+Hold buffers                   under 7% of cell area  4.55%               4.55%
+SLVT share                     35% of cells           0.17%               0.15%
+Worst slew                     320 ps                 239.8 ps            239.8 ps
+Static IR drop per rail        3%                     2.36% VDD, 1.58%    2.36% VDD, 1.58%
+                                                      VSS                 VSS
+Power                          none                   195.64 mW           195.63 mW
+=============================  =====================  ==================  ==================
+
+1.5 Hand-off
+------------
+
+``make eco-handoff`` builds the views of section 2.4 from the ECO's database
+into build/eco/handoff, and ``make eco-handoff-check`` reads them back as
+``make handoff-check`` does. The abstract and the three timing models are
+committed under handoff/1.1 and compared by the check rebuilt of
+signoff/mpd_eco.toml. The abstract equals that of release 1.0, since pins,
+outline and obstructions are frozen.
+
+1.6 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 2.5) hold for release 1.1. The ECO
+adds the following.
+
+- The ECO reads a routed net in place of a cone net where simulation finds
+  equal values, and only the equivalence check of the result proves the
+  match (run record r18).
+- The bound on nets_rerouted was derived without the nets of the swept
+  cells, which the frozen check counts.
+- The worst setup path runs through new cells of the ECO to a page entry
+  select (+29.2 ps at SS, against +46.8 ps in release 1.0), since the new
+  cells stand where space was left, up to 12.5 µm from their neighbours.
+- The zero-length steps of the bench time the timeout flush to one register
+  poll, about 40 core cycles, and send no zero-length write to a listed
+  line, under the OVERLOAD flag, in the cycle of a flush or beside a table
+  write in flight.
+
+1.7 Rebuilding
+--------------
+
+``make signoff`` rebuilds release 1.0 from an empty build folder, applies the
+ECO and runs the whole sign-off of signoff/mpd_eco.toml, then every project
+check on the ECO's database (``make eco-checks``). ``make signoff-1.0`` is the
+sign-off of release 1.0 alone, with signoff/mpd.toml and the project checks
+on its own database.
+
+2 Release 1.0
+=============
+
+2.1 Content
+-----------
 
 Release 1.0 of mpd is the MMIO portal decoder of the scalable-IOV NIC as one
 flat ASAP7 block: 83,128 synthesized standard cells and 20 SRAM macros in a die of
@@ -37,12 +171,12 @@ columns below the north edge, test control trees with a slew target of their
 own, an ECO that repairs both modes, the hand-off views and the project faults
 (mpd Design Review, section 2).
 
-2 Sign-off
-==========
+2.2 Sign-off
+------------
 
-Release 1.0 is the last commit of the repository that carries this section.
-Its layout and the files that sign-off reads are those of the commits given
-in the following table. After 59f19d4 the commits change documents and the
+Release 1.0 is commit dbb83ab. Its layout and the files that sign-off reads
+are those of the commits given in the following table, and every later
+commit rebuilds the same layout with ``make gds``. After 59f19d4 the commits change documents and the
 protocol models, commit 8ed05d5 adds one step to the bench run late_splice,
 on which the sign-off functions were run again, and commit d3b79a5 adds a
 check of the frozen core to the floorplan script. A rebuild of d3b79a5 from
@@ -71,8 +205,8 @@ project faults, the record of r16 (runs/signoff.csv), the as-built offsets
 of the skew schedule, documents and pictures changed. Each run has its
 record among the run records of the repository.
 
-3 Targets
-=========
+2.3 Targets
+-----------
 
 The targets of the specification and the figures of r16 are given in the
 following table.
@@ -99,8 +233,8 @@ Static IR drop per rail        3%                     2.36% VDD, 1.58% VSS
 Power                          none                   195.6 mW at the workload's activity
 =============================  =====================  ==================================
 
-4 Hand-off
-==========
+2.4 Hand-off
+------------
 
 ``make handoff`` builds the views listed in the following table into
 build/handoff from the routed database. The abstract and the three timing
@@ -126,8 +260,8 @@ mpd_scan.txt                        scan chains: ports, domain, length, order
 compares every port with the flat block within 3 ps. The bound on the reset
 pins is a known miss of the views (mpd Integration Notes, section 9).
 
-5 Known limitations and open rows
-=================================
+2.5 Known limitations and open rows
+-----------------------------------
 
 signoff/pending holds no row, so no check of the release is open. The known
 limitations of the release are the following, and the integration notes
@@ -150,8 +284,8 @@ give those that concern the chip (mpd Integration Notes, section 10).
   lose up to 33 ps of margin at chip level.
 - Scan covers shift only.
 
-6 Rebuilding
-============
+2.6 Rebuilding
+--------------
 
 A clean checkout rebuilds everything from its committed files and the
 installed tools. ``make signoff`` synthesizes, lays out to GDS, builds the

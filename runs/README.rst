@@ -34,9 +34,12 @@ r16a  first start of r16, stopped      sign-off   -           -         -       
 r16   whole sign-off, clean checkout   sign-off   +46.8       0         +8.6        0         0      32,361     7decc1f
 r17   release run                      sign-off   +46.8       0         +8.6        0         0      32,361     59f19d4
 r18   release 1.1 ECO, trial layouts   ECO        +11.8       0         +10.0       -         0      32,361     6983b5c
+r19   release 1.1 whole sign-off,      sign-off   +29.2       0         +8.6        0         0      32,361     af1525c
+      clean checkout
+r20   release 1.1 release run          sign-off   +29.2       0         +8.6        0         0      32,361     af1525c
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11, r12, r16 and r17 the setup and hold
+For the whole sign-off runs r11, r12, r16, r17, r19 and r20 the setup and hold
 columns give the worst slack of all clocks, modes and corners in the run's
 report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
@@ -76,3 +79,5 @@ diagnosis, the fix and the figures before and after.
 - ``r16_closure_signoff.rst``
 - ``r17_release.rst``
 - ``r18_eco_trials.rst``
+- ``r19_eco_signoff.rst``
+- ``r20_eco_release.rst``

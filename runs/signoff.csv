@@ -19,3 +19,23 @@ mpd,setup_slack_ns,0.046841
 mpd,synth_cells,83128
 mpd,timed_endpoints,80040
 mpd,wire_length_um,786817
+mpd_eco,bench_beats_per_kcycle,1000
+mpd_eco,bench_contexts_open_max,56
+mpd_eco,bench_cycles,15389
+mpd_eco,bench_latency_ns,10.702
+mpd_eco,bench_open_contexts,49
+mpd_eco,bench_window_end_ns,13698
+mpd_eco,bench_window_start_ns,3949
+mpd_eco,cell_area_um2,14498.5
+mpd_eco,core_area_um2,32360.6
+mpd_eco,die_area_um2,33965.6
+mpd_eco,excepted_endpoints,267
+mpd_eco,exceptions,17
+mpd_eco,hold_slack_ns,0.008602
+mpd_eco,max_delays_ns,6.752
+mpd_eco,period_ns,0.952
+mpd_eco,power_mw,195.644
+mpd_eco,setup_slack_ns,0.029221
+mpd_eco,synth_cells,84037
+mpd_eco,timed_endpoints,80040
+mpd_eco,wire_length_um,787734
