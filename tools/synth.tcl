@@ -71,7 +71,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ============================================================================
 
-synthesize -stages $out_dir/stages -removed $out_dir/mpd_removed.txt
+# A speed grade may ask for a higher effort (SYNTH_EFFORT).
+set effort_option {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort_option [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort_option -stages $out_dir/stages -removed $out_dir/mpd_removed.txt
 
 write_netlist -flat -paths $out_dir/mpd_synth.v
 

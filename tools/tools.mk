@@ -13,6 +13,12 @@ EQ            ?= eqcheck
 
 TOOL_THREADS  ?= 4
 
+# Synthesis effort of a speed grade, empty for the tool's default
+SYNTH_EFFORT  ?=
+ifneq ($(SYNTH_EFFORT),)
+export SYNTH_EFFORT
+endif
+
 # laypnr runs one layout script per call: $(PNR) $(PNR_FLAGS) SCRIPT
 PNR_FLAGS     ?= -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
