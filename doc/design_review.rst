@@ -162,3 +162,53 @@ C6   Mutant survivor 0 fires an RTL assertion        make bench fails a run on a
 ===  ==============================================  ==================================================  ==========================
 
 
+
+3 Speed grade of release 1.2
+============================
+
+The plan of the 1.15 GHz grade (specification section 17) was checked before
+its first layout by working cases through it against the requirements, the
+grade's targets and its locked limits: ordinary operation at 869 ps, the
+limits, the mode changes and the budgets. The findings are listed in the
+following table. None was rated high.
+
+===  ==============================================  ========  ==================================================  ==========================
+ID   Failing case                                    Severity  Fix, or reason for none                             Covered by
+===  ==============================================  ========  ==================================================  ==========================
+G1   The first schedule rule moved every group by    medium    Only a core_clk group whose paths lie below the     make fast-risk-report,
+     half its slack difference. RA read (gives                 setup aim moves. A later move is bounded by the     make fast-clock-report
+     +112.1 ps, gains +630.2 ps) went 259 ps later             FF hold slack less the 20 ps build tolerance and    at SS and FF
+     until only FF hold stopped it, at -0.4 ps of              the 60 ps launch skew allowance. Write groups and
+     hold margin, and SB read on the unchanged                 SB read (qe_clk) keep their offsets.
+     qe_clk moved to -5 ps. The write groups had no
+     gaining path, so the rule was undefined.
+G2   IT (gains +74.6 ps, gives +121.1 ps) moved to   medium    Offsets are clamped at 100 ps from nominal, so a    make fast-clock-report
+     -125 ps and was clamped at -120 ps, the                   sink built within 20 ps stays inside 120 ps.        at SS and FF
+     limit itself. A sink built 1 ps beyond the
+     plan then fails the 120 ps limit although it
+     meets the 20 ps build tolerance.
+G3   Attempt 3 skewed the capturing registers of a   medium    Registers are not skewed. The merge loop launches   specification 17.7,
+     failing class. The schedule accepts macro                 and captures on its own registers, and 27.8 ps      make fast-clock-report
+     pins only, so the clock report counts a                   of insertion is left above the latest arrival of
+     skewed register as unscheduled. Delaying                  release 1.1. Attempt 3 moves macro offsets and
+     chk_queue by the 43.1 ps of its gap gives                 placement density only.
+     395.3 ps of insertion against the 380 ps
+     limit.
+G4   The gaps come from logic depth, but attempts    medium    Attempt 2 is synthesis against a tighter core_clk   runs/ record of each
+     2 and 3 acted on wires and macro offsets,                 target, which builds the deep cones shallower.      attempt, with the class
+     which touch no failing endpoint. For the                  Each attempt names the classes it can reach.        table at placement,
+     merge loop, the IT bank select and the error                                                                  global and detailed
+     record, three attempts were in practice one.                                                                  route
+G5   The interface kept its latency bound of         low       The interface gives the period-dependent figures    +test=workload and the
+     13,520 ps and timeouts of 13.6 and 14.6 µs,               at 869 ps in a section for release 1.2 (12,690 ps,  latency probe at the
+     which at 869 ps would let 10.95 core cycles               12.5 and 13.3 µs). The testbench takes the period   grade's period
+     pass.                                                     from its run and asserts the bound at it.
+G6   Macro power was given as 41.6 mW and the west   low       Corrected to 41.8 mW and 80.5 ps. The west port     specification 17.2 and
+     budget loss as 83 ps and 2.5 ps; a west port              path is stated from the layout timed at 869 ps      17.4
+     path was said to take under 100 ps, where the             (+185.9 ps), and an IR estimate is added.
+     worst passes 9 hold buffers in 205.6 ps. The
+     plan gave no IR figure.
+G7   The constraints take 952 ps where nothing sets  low       Every make target of the grade, its sign-off        specification 17.8,
+     MPD_CORE_PERIOD, so a session outside them                configuration and its hand-off constraints set it.  sign-off period_ns
+     would time at 952 ps without a word.                      Sign-off reports the period it timed.               figures
+===  ==============================================  ========  ==================================================  ==========================

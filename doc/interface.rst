@@ -679,3 +679,24 @@ Core and qe resets that overlap                    The pointer clear runs, or bo
                                                    and none is delivered twice.
 =================================================  ======================================================================
 
+13 Release 1.2
+==============
+
+Release 1.2 is the 1.15 GHz speed grade of release 1.1. Its ports, pins,
+function and register map are those of release 1.1. Only core_clk runs
+faster, at 869 ps, and the figures above that are counted in core cycles
+keep their counts, as the following table gives them at both periods.
+
+==========================================  ================  ================
+Figure                                      Release 1.1       Release 1.2
+==========================================  ================  ================
+core_clk                                    1.05 GHz, 952 ps  1.15 GHz, 869 ps
+Latency bound, port to port (section 10.1)  13,520 ps         12,690 ps
+Timeout at reset values (section 5.2),      13.6 µs           12.5 µs
+never expired
+Timeout at reset values, always expired     14.6 µs           13.3 µs
+==========================================  ================  ================
+
+The latency bound of release 1.2 is 10 × 869 + 5 × 800 = 12,690 ps. The
+testbench takes the core period from its run and asserts the bound at that
+period.

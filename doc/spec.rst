@@ -1119,3 +1119,192 @@ offsets at SS and FF, hold-buffer area, the SLVT share, scan chains and the
 outline. Flat timing across a hierarchy does not apply, because mpd is a single
 flat level with no hardened partitions.
 
+
+17 Speed grade of release 1.2
+=============================
+
+Release 1.2 is the function of release 1.1 with core_clk at 869 ps
+(1.15 GHz), laid out again in the outline and pins of release 1.0 so that it
+takes the same place on the chip. Only core_clk changes: its setup
+uncertainty is 26.1 ps (3%), hold uncertainty stays at 8 ps, and qe_clk,
+apb_clk and scan_clk, the port budgets in picoseconds and every other target
+of this specification stand as written. The constraints read the core period
+from the mode's variable MPD_CORE_PERIOD (952 ps where it is unset), and the
+flow reads the grade's own settings after its own. Release 1.1 stays the
+1.05 GHz part.
+
+17.1 Gaps at 869 ps
+-------------------
+
+The routed layout of release 1.1 was timed at 869 ps with the flow's
+extracted parasitics, one corner a session (run r21). Setup fails at func SS
+only, with a worst slack of -68.7 ps over 143 endpoints, all of core_clk.
+Hold passes in both modes at SS and FF (worst +4.3 ps, shift FF), and shift
+setup passes. The failing endpoints at func SS fall into the classes of the
+following table, with the gap that each must close. Depth counts the logic
+cells of the worst path, repair buffers included.
+
+========================================  ======  =========  =====  ==============================================
+Class                                     Gap     Endpoints  Depth  Worst path
+========================================  ======  =========  =====  ==============================================
+Ingress decode through the ECO's cells    -68.7   9          18     u_ingress.fmt[0] to decode_entry_select[7]
+IT bank select to check registers         -43.1   2          19     u_lookup.page_iface[8] to chk_queue[11]
+Merge loop and its loads                  -30.5   117        16     u_merge.valid[9] to u_merge.ctx_free[4]
+Lookup to core error record               -25.6   1          18     u_lookup.chk_flush_index[2] to u_core.err_valid
+Core reset synchronizer to APB registers  -24.0   3          15     u_core_rst_sync.rst to u_regs.ack_rdata[2]
+Beat fan-out to match logic               -20.8   9          17     u_lookup.chk_tag[7] to u_discard.line_aged[7]
+Timeout to discard entries                -0.7    2          17     u_timeout.discard_count[0] to entry_aged[3]
+IT read to check                          +74.6   0          --     u_it_ram_1 rd_out[38] to chk_queue[11]
+tlp_ready and sq_* outputs                +85.3   0          --     u_read.sq_data[303] to sq_data[303]
+Scheduled macro stages                    +74.6   0          --     same as IT read to check
+Reset and scan input ports                +229.8  0          --     scan_in[9] to u_read.read_queue[0]
+========================================  ======  =========  =====  ==============================================
+
+The ECO's cells cost the decode class 56 ps against release 1.0 (-12.6 ps
+there), because they were placed up to 12.5 µm from the logic they join.
+Synthesized again from the patched RTL and placed afresh, that logic returns
+to the release 1.0 figure. The other classes lie within 0.6 ps of release
+1.0, so their gaps come from logic depth, not from the ECO. The IT bank
+select drives the 62-bit select between the two IT macros' outputs and then
+the 12-bit sum of queue base and page queue, ten full adders deep. The merge
+loop's worst paths end in the count of the 56 spare contexts
+(u_spare_count), eight full adders deep.
+No failing class passes a macro, and every macro stage keeps at least
+74.6 ps.
+
+17.2 Budgets at 869 ps
+----------------------
+
+A register-to-register path on core_clk has 869 - 26.1 = 842.9 ps, less
+clock-to-output and setup of its flops and the 5% derate on what it holds.
+The port paths keep their external delays in picoseconds, so the time left
+inside the block shrinks by 80.5 ps on the west edge only (83 ps of period,
+of which the smaller uncertainty gives 2.5 ps back), as the following table
+shows.
+
+============================  ======  ========  ===========  ========  ========
+Path                          Period  External  Uncertainty  Left      At 952
+============================  ======  ========  ===========  ========  ========
+TLP inputs to port registers  869 ps  380 ps    26.1 ps      462.9 ps  543.4 ps
+tlp_ready register to pin     869 ps  430 ps    26.1 ps      412.9 ps  493.4 ps
+sq_ready to output stage      800 ps  400 ps    24 ps        376 ps    376 ps
+sq_* registers to pins        800 ps  440 ps    24 ps        336 ps    336 ps
+APB inputs and outputs        5 ns    2.5 ns    150 ps       2,350 ps  2,350 ps
+============================  ======  ========  ===========  ========  ========
+
+A west port path holds the wire, the hold buffers of section 3 and one
+register. In the release 1.1 layout timed at 869 ps, the worst of them
+(tlp_hdr[37], through 9 hold buffers in 205.6 ps) keeps +185.9 ps and
+tlp_ready keeps +134.8 ps, so the edges need no change. With the macro offsets of section 11.1, a core_clk path that gives
+time to a macro has 869 - 100 - 26.1 = 742.9 ps and one that gains has
+869 + 100 - 26.1 = 942.9 ps. The stages of section 5 keep their work. Each
+failing class must close its gap of section 17.1 inside its own stage,
+since the pipeline and the RTL stay as in release 1.1.
+
+17.3 Synthesis target
+---------------------
+
+Synthesis takes the functional constraints at 869 ps and the higher effort
+of the synthesis tool, which builds at both efforts and keeps the better.
+The patched RTL then gives 79,570 cells, 18,618 of them registers, and
+19,673 µm² with the macros, against 84,037 cells for release 1.1 at 952 ps.
+The estimate of the synthesis tool misses 869 ps by 4 ps (0.5%) on the merge
+loop, within the spread between its estimate and a layout. The netlist is
+smaller than release 1.0's, so its start utilization in the frozen core is
+expected below the 66.67% of release 1.0, and is measured by the floorplan
+check against 66% within one point.
+
+17.4 Threshold voltage
+----------------------
+
+Flops, clock buffers, clock gates and hold buffers stay LVT, as section 14
+states. Logic is LVT, and SLVT is taken where synthesis or the setup repair
+needs it on a failing path (3,296 cells, 4.1%, in the synthesized netlist).
+The repair may swap a cell's threshold only on a path below its setup aim,
+and the clock report measures the share against the cap of 35% of cells.
+
+An SLVT cell leaks about ten times its LVT twin at TT (NAND2x1: 10.1 nW
+against 1.0 nW). The whole block leaked 2.71 mW of 195.64 mW in release 1.1
+(r19), so even at the cap, where the standard-cell leakage would grow about
+1 + 9 × 0.35 = 4.2 times, leakage stays under 12 mW. The macros' power
+grows with the clock, from 38.0 to 4 × 1.65 + 16 × 2.2 = 41.8 mW by the
+locked figures, and the IR drop of section 13 with it. Release 1.1 dropped
+2.36% on VDD (r19). Scaled by the 9.5% higher clock on the macros and the
+switching cells, and a few percent more for the leakage above, the grade is
+expected near 2.6%, under the 3% limit, which sign-off measures.
+
+17.5 Floorplan and macros
+-------------------------
+
+The die, core, pins, pin layers and pin order are those of release 1.0 and
+are held by sign-off's frozen check against the rebuilt release 1.0 layout.
+The failing classes do not pass a macro, and their paths run inside the
+lookup channel, the ingress band and the centre, where release 1.0 placed
+them beside their registers. No macro move is therefore called for, and the
+macro columns, channels and power grid of sections 12 and 13 stay. If a
+layout of the grade shows a class whose wire delay, not its depth, sets the
+gap, the lookup column positions and the placement density of the centre
+are the first changes, in that order.
+
+17.6 Skew schedule
+------------------
+
+The offsets of section 11.1 are set for hold at the macro inputs, which
+does not depend on the period (section 11.2). The grade's schedule is
+derived from its own layout: the first layout of the grade is built with
+the offsets of section 11.1 as start values, and each group is then judged
+on that layout's paths. Only a core_clk group whose gaining or giving paths
+lie below the setup aim of the repair moves. It moves by half the
+difference between the setup slack of the paths that gain and of the paths
+that give, towards the smaller, rounded towards earlier to 5 ps. A move
+later is bounded by the group's hold slack at its inputs at FF, less the
+20 ps build tolerance and the 60 ps skew allowance of the launching
+registers, and no offset goes beyond 100 ps from nominal, so that the build
+tolerance stays inside the 120 ps limit. The write groups have no gaining
+path and keep their offset, and the SB read group, on qe_clk, which the
+grade does not change, keeps its own. The FF offset is about 0.57 of the SS
+offset (0.50 to 0.61 in r19). The reasons of each row are regenerated from
+the grade's routed layout.
+
+17.7 Attempts
+-------------
+
+The grade is closed in up to three attempts of different kinds, each judged
+at placement and at global route before detailed routing. The gaps of
+section 17.1 come from logic depth, and no register of a failing class may
+be skewed, because the merge loop launches and captures on its own
+registers and the insertion limit leaves only 27.8 ps above the latest
+arrival of release 1.1. Each attempt therefore names the classes it can
+reach.
+
+1. Threshold voltage and sizing: the netlist of section 17.3, and setup
+   repair at 869 ps with SLVT swaps allowed on failing paths. It reaches
+   every class, by faster cells on the same logic.
+2. Logic structure: synthesis of the same RTL against a tighter core_clk
+   target than the period, so that the deep cones (the bank select and
+   queue sum, the spare count of the merge loop, the error record) are
+   built shallower, followed by the repair of attempt 1. It reaches the
+   depth-limited classes, at the cost of area and start utilization.
+3. Placement and clock schedule: the macro offsets derived again from the
+   layout's paths (section 17.6), and a lower placement density of the
+   centre where the paths of a class run long. It reaches the classes
+   whose wire delay or macro stages the layout shows to bind.
+
+If 869 ps is still missed after the third attempt, release 1.2 is handed
+off from the best routed layout with the miss listed. The RTL changes that
+would close the two deepest classes are known: adding page_queue to each
+bank's queue base in parallel and selecting the sum by the bank bit, so that
+the select follows the adder instead of leading it, and keeping the count
+of spare contexts up to date from each cycle's allocations and releases
+instead of counting the 56 bits anew.
+
+17.8 Figures that follow the period
+-----------------------------------
+
+The figures of the mpd Interface Specification that are counted in core
+cycles keep their cycle counts and shorten with the period: the latency
+bound, the timeout and the clock table. Section 13 of that document gives
+their values at 869 ps. The constraints take 952 ps when nothing sets
+MPD_CORE_PERIOD, so every make target of the grade sets it, the grade's
+sign-off configuration sets it for each mode, and the hand-off constraints
+of the grade set it in their first lines.
