@@ -471,8 +471,7 @@ def main():
         ("whole cones: nets that lose loads", len(full_lost_load)),
         ("bound cells_added", added_bound),
         ("bound nets_rerouted", rerouted_bound),
-        ("copied cells", len(copied)),
-        ("copied nets", len(copied)),
+        ("copied cells (one net each)", len(copied)),
         ("routed nets read", len(read_nets)),
         ("routed nets that lose loads", len(lost_load)),
         ("routed cells swept", len(removed)),

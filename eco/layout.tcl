@@ -369,8 +369,8 @@ puts $report ""
 
 # Only what the new cones broke is repaired, in a second round of the same
 # steps, so that a clean result passes through. Setup aims past zero,
-# because the cones were placed where space was left, up to 28 um from
-# their neighbours. Setup repair only sizes cells, so that no cell of
+# because the new cells were placed where space was left, up to 12.5 um
+# from the cells they join. Setup repair only sizes cells, so that no cell of
 # release 1.0 moves or goes and the tree stays as built.
 set eco_setup_margin 15.0
 if {$markers || $limit_misses || $setup < $eco_setup_margin || $hold < $hold_floor} {
