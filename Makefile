@@ -17,11 +17,18 @@ OPENROAD    ?= openroad
 NETLIST     ?= build/synth/mpd_synth.v
 SDC         ?= constraints/mpd_func.sdc
 FLOW_SDC    ?= constraints/mpd_flow.sdc
-FLOW_BUILD  := build/flow
+FLOW_BUILD  ?= build/flow
 export NETLIST SDC FLOW_BUILD
 
 SKEW_SCHEDULE ?= signoff/skew_schedule.csv
 export SKEW_SCHEDULE
+
+# A speed grade names its core period in ps, which the constraints read.
+# It is unset for the 1.05 GHz part.
+MPD_CORE_PERIOD ?=
+ifneq ($(MPD_CORE_PERIOD),)
+export MPD_CORE_PERIOD
+endif
 
 .PHONY: all synth floorplan scan pdn place route eco fill final gds picture check-floorplan \
         check-floorplan-bad model bench bench-bad clean FORCE
@@ -54,7 +61,7 @@ stamp_inputs.gds       := $(FLOW_BUILD)/final.stamp scripts/gds_merge.py
 
 $(FLOW_BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(PNR) $(FLOW_HOME)"; sha256sum $(stamp_inputs.$*); } | sha256sum > $@.new
+	@{ echo "$(PNR) $(FLOW_HOME)$(if $(MPD_CORE_PERIOD), $(MPD_CORE_PERIOD))"; sha256sum $(stamp_inputs.$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/floorplan.stamp: $(NETLIST)
@@ -175,6 +182,9 @@ synth: $(NETLIST)
 # The README's picture is the placed layout, whose cells and macros a routed
 # picture hides under its wires, cut to 16 colours so that the committed file
 # stays small. make doc-picture renews the generated file.
+DOC_PICTURE        ?= doc/layout.png
+DOC_PICTURE_ROUTED ?= doc/layout_routed.png
+
 .PHONY: doc-picture
 doc-picture: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
 	@mkdir -p $(FLOW_BUILD)/doc_picture
@@ -182,7 +192,7 @@ doc-picture: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
 	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout.png) \
 	    LAYOUT_CONGESTION=$(FLOW_BUILD)/reports/4_place_congestion.rpt \
 	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1
-	pngquant --force --speed 1 --output doc/layout.png 16 $(FLOW_BUILD)/doc_picture/layout.png
+	pngquant --force --speed 1 --output $(DOC_PICTURE) 16 $(FLOW_BUILD)/doc_picture/layout.png
 
 # The routed picture beside it shows the wires up to M7 over the same view.
 .PHONY: doc-picture-routed
@@ -191,7 +201,7 @@ doc-picture-routed: $(FLOW_BUILD)/final.odb scripts/layout_png.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def \
 	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout_routed.png) \
 	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture_routed.log 2>&1
-	pngquant --force --speed 1 --output doc/layout_routed.png 16 $(FLOW_BUILD)/doc_picture/layout_routed.png
+	pngquant --force --speed 1 --output $(DOC_PICTURE_ROUTED) 16 $(FLOW_BUILD)/doc_picture/layout_routed.png
 
 picture: $(FLOW_BUILD)/layout.png
 
@@ -644,9 +654,11 @@ $(HANDOFF_DIR)/mpd.gds: $(HANDOFF_DIR)/gds.stamp
 $(HANDOFF_DIR)/mpd.spef: $(HANDOFF_DIR)/routed.stamp
 	cp $(HANDOFF_FLOW)/final.spef $@
 
+# A speed grade's copy sets its core period at the top, since the
+# constraints take 952 ps where nothing else sets it.
 $(HANDOFF_DIR)/mpd_func.sdc: $(SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	{ $(if $(MPD_CORE_PERIOD),printf '%s\n' '# Speed grade' 'set ::env(MPD_CORE_PERIOD) $(MPD_CORE_PERIOD)' '';) cat $<; } > $@
 
 $(HANDOFF_DIR)/mpd_shift.sdc: constraints/mpd_shift.sdc
 	@mkdir -p $(@D)
@@ -797,8 +809,8 @@ include tools/eco.mk
 
 $(ECO_DIR)/src.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_PATCHES); find $(ECO_COPIED) -type f | sort | xargs sha256sum; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(ECO_PATCHES); find $(ECO_COPIED) -type f | sort | xargs sha256sum; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SRC)/done: $(ECO_DIR)/src.stamp
 	@rm -rf $(ECO_SRC)
@@ -991,6 +1003,41 @@ eco-checks:
 	exit $$failed
 
 # ============================================================================
+# Release 1.2 speed grade
+# ============================================================================
+
+# The function of release 1.1 at a core period of 869 ps, laid out afresh
+# in the outline and pins of release 1.0. Every flow stage and check of
+# release 1.0 runs unchanged on its own build folder, with the settings of
+# fast/grade.mk. make fast-gds, fast-check-floorplan, fast-clock-report and
+# so on run the target of the same name so.
+include fast/grade.mk
+
+FAST_DIR      := build/fast
+FAST_JSON     := fast/design.json
+FAST_VARS      = FLOW_BUILD=$(FAST_DIR)/flow NETLIST=$(FAST_DIR)/synth/mpd_synth.v \
+                 SYNTH_DIR=$(FAST_DIR)/synth RTL_FILES="$(ECO_RTL_LIST)" DESIGN_JSON=$(FAST_JSON) \
+                 MPD_CORE_PERIOD=$(FAST_CORE_PERIOD) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) \
+                 SKEW_SCHEDULE=$(FAST_SCHEDULE) HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_COMMIT=handoff/1.2 \
+                 GATE_DIR=$(FAST_DIR)/gate SCAN_DIR=$(FAST_DIR)/scan XCHECK_DIR=$(FAST_DIR)/xcheck \
+                 EQUIV_DIR=$(FAST_DIR)/equiv BENCH_DIR=$(FAST_DIR)/bench RISK_DIR=$(FAST_DIR)/risk \
+                 HOLDBUF_DIR=$(FAST_DIR)/holdbuf DOC_PICTURE=doc/layout_1_2.png \
+                 DOC_PICTURE_ROUTED=doc/layout_routed_1_2.png
+
+fast-%: $(ECO_SRC)/done FORCE
+	@$(MAKE) --no-print-directory $* $(FAST_VARS)
+
+# The checks of the grade on its routed database, as for release 1.0
+.PHONY: fast-checks
+fast-checks: $(ECO_SRC)/done
+	@failed=0; \
+	for check in "clock-report CLOCK_DB=$(FAST_DIR)/flow/final.odb" check-floorplan flow-gate equiv xcheck \
+	             handoff-check "scan-sim SCAN_DB=$(FAST_DIR)/flow/final.odb"; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(FAST_VARS) || { failed=1; echo "== $$check FAILED"; }; \
+	done; \
+	exit $$failed
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -1005,25 +1052,58 @@ ci:
 # Sign-off
 # ============================================================================
 
-# Everything is rebuilt from the committed files to GDS: release 1.0, then
-# the release 1.1 ECO on its routed database. The whole sign-off run of
-# release 1.1 follows, then the project's own checks of the targets that it
-# does not measure, on the ECO's database. One whole run at a time: it takes
-# about two hours and 36 GB. Every check runs whatever the ones before gave,
-# and the target fails if any failed. SIGNOFF_FLAGS=--record writes the
-# rows of mpd_eco in runs/signoff.csv.
+# Everything is rebuilt from the committed files to GDS: release 1.0, the
+# release 1.1 ECO on its routed database, and the release 1.2 speed grade
+# beside them. Each release's whole sign-off run follows, then the
+# project's own checks of the targets that it does not measure, on that
+# release's database. One whole run at a time: each takes over an hour and
+# 36 GB. Every check runs whatever the ones before gave, and the target
+# fails if any failed. SIGNOFF_FLAGS=--record writes each configuration's
+# rows in runs/signoff.csv. Release 1.2 reads the rebuilt release 1.0
+# layout for its outline and pins, so signoff-1.2 builds that too.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-build-1.1 signoff-build-1.2
+
 signoff:
+	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR) $(FAST_DIR)
+	$(MAKE) signoff-build-1.1 signoff-build-1.2
+	@failed=0; \
+	signoff run signoff/mpd_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) eco-checks || failed=1; \
+	signoff run signoff/mpd_fast.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) fast-checks || failed=1; \
+	exit $$failed
+
+signoff-1.1:
 	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR)
-	$(MAKE) gds
-	$(MAKE) eco-gds
-	$(MAKE) eco-handoff
+	$(MAKE) signoff-build-1.1
 	@failed=0; \
 	signoff run signoff/mpd_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
 	exit $$failed
+
+signoff-1.2:
+	rm -rf build/synth $(FLOW_BUILD) $(ECO_DIR) $(FAST_DIR)
+	$(MAKE) signoff-build-1.2
+	@failed=0; \
+	signoff run signoff/mpd_fast.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) fast-checks || failed=1; \
+	exit $$failed
+
+# Release 1.0 and the grade share no build folder, so their flows run side
+# by side.
+signoff-build-1.1:
+	$(MAKE) gds
+	$(MAKE) eco-gds
+	$(MAKE) eco-handoff
+
+signoff-build-1.2:
+	$(MAKE) eco-src
+	$(MAKE) gds & release_1_0=$$!; \
+	$(MAKE) fast-gds && $(MAKE) fast-handoff; status=$$?; \
+	wait $$release_1_0 || status=1; \
+	exit $$status
 
 # Release 1.0 as it was signed off, from its own configuration
 signoff-1.0:

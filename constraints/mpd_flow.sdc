@@ -13,12 +13,17 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 952   [get_ports core_clk]
+# The speed grade sets the core period (MPD_CORE_PERIOD, in ps), and the
+# setup uncertainty stays at 3% of it.
+set core_period [expr {[info exists ::env(MPD_CORE_PERIOD)] ? $::env(MPD_CORE_PERIOD) : 952}]
+set core_setup_uncertainty [expr {round($core_period * 0.3) / 10.0}]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name qe_clk   -period 800   [get_ports qe_clk]
 create_clock -name apb_clk  -period 5000  [get_ports apb_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-set_clock_uncertainty -setup 28.6 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 24   [get_clocks qe_clk]
 set_clock_uncertainty -setup 150  [get_clocks apb_clk]
 set_clock_uncertainty -setup 300  [get_clocks scan_clk]
@@ -131,7 +136,7 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_clocks qe_clk]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks qe_clk]   -to [get_clocks core_clk]
 set_false_path -hold                    -from [get_clocks qe_clk]   -to [get_clocks core_clk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 set_false_path -hold                    -from [get_clocks apb_clk]  -to [get_clocks core_clk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_clocks apb_clk]

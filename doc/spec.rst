@@ -1129,9 +1129,11 @@ takes the same place on the chip. Only core_clk changes: its setup
 uncertainty is 26.1 ps (3%), hold uncertainty stays at 8 ps, and qe_clk,
 apb_clk and scan_clk, the port budgets in picoseconds and every other target
 of this specification stand as written. The constraints read the core period
-from the mode's variable MPD_CORE_PERIOD (952 ps where it is unset), and the
-flow reads the grade's own settings after its own. Release 1.1 stays the
-1.05 GHz part.
+from the mode's variable MPD_CORE_PERIOD (952 ps where it is unset). The
+grade's settings (its period, synthesis effort and skew schedule) are kept
+in one make include, and every flow stage and check of release 1.0 runs on
+them unchanged in a build folder of its own. Release 1.1 stays the 1.05 GHz
+part.
 
 17.1 Gaps at 869 ps
 -------------------

@@ -37,6 +37,7 @@ r18   release 1.1 ECO, trial layouts   ECO        +11.8       0         +10.0   
 r19   release 1.1 whole sign-off,      sign-off   +29.2       0         +8.6        0         0      32,361     af1525c
       clean checkout
 r20   release 1.1 release run          sign-off   +29.2       0         +8.6        0         0      32,361     af1525c
+r21   release 1.1 timed at 869 ps      analysis   -68.7       -1570.3   +4.3 shift  -         -      32,361     f44ee72
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16, r17, r19 and r20 the setup and hold
@@ -48,7 +49,8 @@ trial layout of its last RTL change, and r15 analysed the layout of r12.
 The first start of r16, named r16a, was stopped after its rebuilt check
 failed: the committed hand-off views came from a trial build that had been
 rebuilt on an older netlist (record r16). r18's figures are the router's own
-timing of the ECO of release 1.1 (trial 4 of its record).
+timing of the ECO of release 1.1 (trial 4 of its record). r21 timed the
+routed layout of r19 with core_clk at 869 ps and the flow's own extraction.
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
@@ -81,3 +83,4 @@ diagnosis, the fix and the figures before and after.
 - ``r18_eco_trials.rst``
 - ``r19_eco_signoff.rst``
 - ``r20_eco_release.rst``
+- ``r21_release_1_1_at_869.rst``

@@ -44,6 +44,33 @@ signoff run signoff/mpd.toml --only lock,design,bench \
     --out "$CI_DIR/signoff-1.0-bench" > "$CI_DIR/signoff-1.0-bench.log" 2>&1 &
 bench_1_0_job=$!
 
+# Release 1.2 runs the same patched copy at its own period.
+signoff run signoff/mpd_fast.toml --only lock,design,bench,coverage,mutants \
+    --out "$CI_DIR/signoff-1.2-function" > "$CI_DIR/signoff-1.2-function.log" 2>&1 &
+function_1_2_job=$!
+
+# ============================================================================
+# Release 1.2 flow, in the background beside release 1.0
+# ============================================================================
+
+# The grade's flow and its checks run in a subshell of their own, which
+# leaves its pass and fail counts in a file.
+(
+    passed=0
+    failed=0
+    step fast-flow make fast-final
+    step fast-check-floorplan make fast-check-floorplan
+    step fast-early signoff run signoff/mpd_fast.toml --early build/fast/flow/4_place.def \
+        --out "$CI_DIR/signoff-1.2-early"
+    step fast-frozen signoff run signoff/mpd_fast.toml --only frozen --out "$CI_DIR/signoff-1.2-frozen"
+    step fast-flow-gate make fast-flow-gate
+    step fast-equiv make fast-equiv
+    step fast-scan-sim make fast-scan-sim SCAN_DB=build/fast/flow/final.odb
+    step fast-xcheck make fast-xcheck
+    echo "$passed $failed" > "$CI_DIR/fast.counts"
+) > "$CI_DIR/fast.log" 2>&1 &
+fast_job=$!
+
 # ============================================================================
 # Release 1.0 flow at full size through detailed routing
 # ============================================================================
@@ -89,6 +116,19 @@ job_result() {
 
 job_result signoff-function "$function_job" "$CI_DIR/signoff-function.log"
 job_result signoff-1.0-bench "$bench_1_0_job" "$CI_DIR/signoff-1.0-bench.log"
+job_result signoff-1.2-function "$function_1_2_job" "$CI_DIR/signoff-1.2-function.log"
+
+# The grade's own steps, with their counts
+wait "$fast_job"
+cat "$CI_DIR/fast.log"
+if [ -s "$CI_DIR/fast.counts" ]; then
+    read -r fast_passed fast_failed < "$CI_DIR/fast.counts"
+    passed=$((passed + fast_passed))
+    failed=$((failed + fast_failed))
+else
+    echo "FAIL fast: the grade's steps left no counts"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
