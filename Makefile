@@ -30,6 +30,14 @@ ifneq ($(MPD_CORE_PERIOD),)
 export MPD_CORE_PERIOD
 endif
 
+# A speed grade's own flow settings, read after flow/settings.tcl, and the
+# files that they read
+FLOW_GRADE        ?=
+FLOW_GRADE_INPUTS ?=
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
+
 .PHONY: all synth floorplan scan pdn place route eco fill final gds picture check-floorplan \
         check-floorplan-bad model bench bench-bad clean FORCE
 
@@ -42,19 +50,19 @@ all: place picture check-floorplan
 # A stage is redone when the content of its inputs changes. Each stamp holds a
 # hash of the stage's own files and of the stamp before it, and is rewritten
 # only when that hash moves, so file dates alone never start a stage.
-stamp_inputs.floorplan := $(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl
-stamp_inputs.scan      := $(FLOW_BUILD)/floorplan.stamp flow/settings.tcl flow/scan_swap.tcl
-stamp_inputs.pdn       := $(FLOW_BUILD)/scan.stamp flow/settings.tcl flow/pdn.tcl
-stamp_inputs.place     := $(FLOW_BUILD)/pdn.stamp $(SDC) flow/settings.tcl flow/place.tcl \
+stamp_inputs.floorplan := $(NETLIST) $(SDC) flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/floorplan.tcl
+stamp_inputs.scan      := $(FLOW_BUILD)/floorplan.stamp flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/scan_swap.tcl
+stamp_inputs.pdn       := $(FLOW_BUILD)/scan.stamp flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/pdn.tcl
+stamp_inputs.place     := $(FLOW_BUILD)/pdn.stamp $(SDC) flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/place.tcl \
                           flow/scan_stitch.tcl flow/test_controls.tcl
-stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts.tcl \
+stamp_inputs.cts       := $(FLOW_BUILD)/place.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/cts.tcl \
                           flow/cts_common.tcl $(FLOW_BUILD)/skew_targets.csv
-stamp_inputs.route     := $(FLOW_BUILD)/cts.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts_common.tcl \
+stamp_inputs.route     := $(FLOW_BUILD)/cts.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/cts_common.tcl \
                           flow/route_common.tcl flow/route.tcl
-stamp_inputs.eco       := $(FLOW_BUILD)/route.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl flow/cts_common.tcl \
+stamp_inputs.eco       := $(FLOW_BUILD)/route.stamp $(SDC) $(FLOW_SDC) flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/cts_common.tcl \
                           flow/route_common.tcl flow/eco.tcl
-stamp_inputs.fill      := $(FLOW_BUILD)/eco.stamp flow/settings.tcl flow/route_common.tcl flow/fill.tcl
-stamp_inputs.final     := $(FLOW_BUILD)/fill.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
+stamp_inputs.fill      := $(FLOW_BUILD)/eco.stamp flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/route_common.tcl flow/fill.tcl
+stamp_inputs.final     := $(FLOW_BUILD)/fill.stamp $(SDC) flow/settings.tcl $(FLOW_GRADE_INPUTS) flow/cts_common.tcl \
                           flow/route_common.tcl flow/final.tcl scripts/slack_report.tcl \
                           constraints/mpd_shift.sdc
 stamp_inputs.gds       := $(FLOW_BUILD)/final.stamp scripts/gds_merge.py
@@ -306,6 +314,10 @@ clock-report-bad: $(CLOCK_DB)
 RISK_DIR := build/risk
 RISK_RUN ?=
 
+# The tables of the specification are release 1.0's. A speed grade empties
+# this and writes the reasons of its own schedule only.
+RISK_SPEC ?= doc/spec.rst
+
 # The final database is read as it stands, one session a corner, and the flow
 # is never started from here. The summary fails on a missing or unreadable
 # figure.
@@ -336,7 +348,7 @@ risk-report-bad:
 risk-doc:
 	@test -n "$(RISK_RUN)" || { echo "risk-doc: name the run of the layout, such as RISK_RUN=r12"; exit 1; }
 	python3 scripts/risk_table.py doc $(RISK_DIR)/risk_ss.txt $(RISK_DIR)/risk_ff.txt --run $(RISK_RUN) \
-	    --spec doc/spec.rst --schedule $(SKEW_SCHEDULE)
+	    $(if $(RISK_SPEC),--spec $(RISK_SPEC)) --schedule $(SKEW_SCHEDULE)
 
 # ============================================================================
 # Hold buffers
@@ -1017,12 +1029,19 @@ FAST_DIR      := build/fast
 FAST_JSON     := fast/design.json
 FAST_VARS      = FLOW_BUILD=$(FAST_DIR)/flow NETLIST=$(FAST_DIR)/synth/mpd_synth.v \
                  SYNTH_DIR=$(FAST_DIR)/synth RTL_FILES="$(ECO_RTL_LIST)" DESIGN_JSON=$(FAST_JSON) \
-                 MPD_CORE_PERIOD=$(FAST_CORE_PERIOD) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) \
+                 MPD_CORE_PERIOD=$(FAST_CORE_PERIOD) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) FLOW_GRADE=$(FAST_FLOW_SETTINGS) \
+                 FLOW_GRADE_INPUTS="$(FAST_FLOW_SETTINGS) $(FAST_PIN_TABLE)" \
                  SKEW_SCHEDULE=$(FAST_SCHEDULE) HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_COMMIT=handoff/1.2 \
                  GATE_DIR=$(FAST_DIR)/gate SCAN_DIR=$(FAST_DIR)/scan XCHECK_DIR=$(FAST_DIR)/xcheck \
                  EQUIV_DIR=$(FAST_DIR)/equiv BENCH_DIR=$(FAST_DIR)/bench RISK_DIR=$(FAST_DIR)/risk \
-                 HOLDBUF_DIR=$(FAST_DIR)/holdbuf DOC_PICTURE=doc/layout_1_2.png \
+                 HOLDBUF_DIR=$(FAST_DIR)/holdbuf RISK_SPEC= DOC_PICTURE=doc/layout_1_2.png \
                  DOC_PICTURE_ROUTED=doc/layout_routed_1_2.png
+
+# The grade's pin table is generated from the rebuilt release 1.0 layout,
+# whose pins the grade keeps, and committed.
+.PHONY: fast-pin-table
+fast-pin-table: $(FLOW_BUILD)/final.odb scripts/pin_table.py
+	python3 scripts/pin_table.py $(FLOW_BUILD)/final.def --out $(FAST_PIN_TABLE)
 
 fast-%: $(ECO_SRC)/done FORCE
 	@$(MAKE) --no-print-directory $* $(FAST_VARS)

@@ -171,9 +171,8 @@ if {$setup < $setup_margin} {
 
 # Hold repair can leave a few ends (RSZ-0064). Each one left below the floor
 # gets a buffer of its own in front of its pin. The repair aims past the
-# routing stage's margin, because the nets routed again after it gave back
-# up to 4 ps of shift hold at the fast corner.
-set eco_hold_margin 10.0
+# routing stage's margin (eco_hold_margin), because the nets routed again
+# after it gave back up to 4 ps of shift hold at the fast corner.
 if {$hold < $hold_floor} {
     repair_timing -hold -hold_margin $eco_hold_margin
     set inserted 0

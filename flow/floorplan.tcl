@@ -227,13 +227,44 @@ foreach port [get_ports *] {
 # The east edge beside the SB columns is closed to pins, which would
 # otherwise land against the macro blockage on M4.
 set sb_bottom [expr {$core_margin + [snap_down [expr {$core_height - 2 * [snap_up $sb_height $macro_step_y]}] $macro_step_y]}]
-place_pins \
-    -hor_layers $pin_layers_hor \
-    -ver_layers $pin_layers_ver \
-    -corner_avoidance $core_margin \
-    -min_distance 2 -min_distance_in_tracks \
-    -exclude top:* \
-    -exclude right:[format %.3f $sb_bottom]-[format %.3f $die_height]
+
+# A layout that takes the place of another on the chip copies its pins
+# shape by shape from a pin table, since the pin placer would follow the
+# new netlist.
+if {$pin_table eq ""} {
+    place_pins \
+        -hor_layers $pin_layers_hor \
+        -ver_layers $pin_layers_ver \
+        -corner_avoidance $core_margin \
+        -min_distance 2 -min_distance_in_tracks \
+        -exclude top:* \
+        -exclude right:[format %.3f $sb_bottom]-[format %.3f $die_height]
+} else {
+    set tech [[ord::get_db] getTech]
+    set channel [open $pin_table]
+    set copied 0
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match pin,* $line]} {
+            continue
+        }
+        lassign [split $line ,] name layer_name x_min y_min x_max y_max
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "floorplan: pin table line without a port or layer here: $line"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    close $channel
+    set signal_ports [llength [get_ports *]]
+    if {$copied != $signal_ports} {
+        error "floorplan: $copied pins copied from $pin_table for $signal_ports ports"
+    }
+    puts "floorplan: $copied pins copied from $pin_table"
+}
 
 # ============================================================================
 # Rows and taps

@@ -48,6 +48,23 @@ foreach port {scan_en test_mode} {
 # ============================================================================
 
 global_placement -skip_initial_place -timing_driven -density $place_density
+
+# Timed placement pulls the top of each tree towards the port buffer that
+# drives it, so that one buffer may drive a net across half the core. Where
+# the settings ask, the top level goes back to its loads' centre, and the
+# net from the port buffer, which repair may buffer, takes the distance.
+if {$control_top_at_centre} {
+    set returned 0
+    dict for {port tree} $control_trees {
+        foreach inst [control_tree_top $tree] {
+            lassign [dict get $control_centres [$inst getName]] x y
+            set master [$inst getMaster]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            incr returned
+        }
+    }
+    puts "test controls: $returned top buffers returned to their loads' centre"
+}
 estimate_parasitics -placement
 
 # Case analysis holds scan_en and test_mode in this mode and hides their

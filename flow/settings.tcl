@@ -102,6 +102,9 @@ set row_min_width   4.0
 set pin_layers_hor  {M4 M6}
 set pin_layers_ver  {M5}
 
+# Pins copied from the pin table of another layout, or placed here where empty
+set pin_table       ""
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -159,4 +162,24 @@ set routing_adjustments {
 }
 
 set place_density   0.72
+
+# Return the top buffers of the scan_en and test_mode trees to their loads'
+# centre after timed placement (flow/place.tcl)
+set control_top_at_centre 0
 set stitch_overflow 0.30
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Hold aim of the repair on the routed design
+set eco_hold_margin 10.0
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# A grade's own settings (FLOW_GRADE) follow and replace those above.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}

@@ -15,6 +15,9 @@ set control_leaf_cell     BUFx4f_ASAP7_75t_L
 set control_trunk_cell    BUFx8_ASAP7_75t_L
 set control_slew_target   160
 
+# Planned centre in database units and level of each tree buffer, by name
+set control_centres       {}
+
 proc pin_point {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -36,7 +39,7 @@ proc split_group {points limit} {
 
 # Returns the instances of the tree, leaves first.
 proc build_control_tree {port} {
-    global control_leaf_fanout control_trunk_fanout control_leaf_cell control_trunk_cell
+    global control_leaf_fanout control_trunk_fanout control_leaf_cell control_trunk_cell control_centres
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set bterm [$block findBTerm $port]
@@ -81,6 +84,8 @@ proc build_control_tree {port} {
             }
             lappend tree $inst
             lappend inputs [$inst findITerm A]
+            dict set control_centres [$inst getName] \
+                [list [expr {round($x * $units)}] [expr {round($y * $units)}] $level]
             incr index
         }
         set loads $inputs
@@ -89,6 +94,16 @@ proc build_control_tree {port} {
         incr level
     }
     return $tree
+}
+
+# Returns the buffers of the tree's top level, which the port buffer drives.
+proc control_tree_top {tree} {
+    global control_centres
+    if {![llength $tree]} {
+        return {}
+    }
+    set top [tcl::mathfunc::max {*}[lmap inst $tree {lindex [dict get $control_centres [$inst getName]] 2}]]
+    lmap inst $tree {expr {[lindex [dict get $control_centres [$inst getName]] 2] == $top ? $inst : [continue]}}
 }
 
 # Worst slew in ps on the nets of a control's tree, at the current estimate.

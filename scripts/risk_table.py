@@ -333,12 +333,15 @@ def main():
             return
         if not arguments.run or not re.fullmatch(r"r[0-9]+", arguments.run):
             raise ReportError("doc needs --run with the run of the layout, such as r12")
-        if not arguments.spec or not arguments.schedule:
-            raise ReportError("doc needs --spec and --schedule")
-        # Both files are made whole before either is written.
-        spec = spec_text(arguments.spec, doc_tables(slow, fast, arguments.run))
-        schedule = schedule_text(arguments.schedule, slow, fast, arguments.run)
-        for path, text in ((arguments.spec, spec), (arguments.schedule, schedule)):
+        if not arguments.schedule:
+            raise ReportError("doc needs --schedule, and --spec unless only the schedule is written")
+        # Every file is made whole before any is written. A speed grade
+        # writes its own schedule only, since the specification's tables
+        # are those of release 1.0.
+        written = [(arguments.schedule, schedule_text(arguments.schedule, slow, fast, arguments.run))]
+        if arguments.spec:
+            written.append((arguments.spec, spec_text(arguments.spec, doc_tables(slow, fast, arguments.run))))
+        for path, text in written:
             with open(path, "w") as channel:
                 channel.write(text)
     except (ReportError, OSError) as error:
