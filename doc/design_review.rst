@@ -208,7 +208,7 @@ G6   Macro power was given as 41.6 mW and the west   low       Corrected to 41.8
      path was said to take under 100 ps, where the             (+185.9 ps), and an IR estimate is added.
      worst passes 9 hold buffers in 205.6 ps. The
      plan gave no IR figure.
-G7   The constraints take 952 ps where nothing sets  low       Every make target of the grade, its sign-off        specification 17.8,
+G7   The constraints take 952 ps where nothing sets  low       Every make target of the grade, its sign-off        specification 17.9,
      MPD_CORE_PERIOD, so a session outside them                configuration and its hand-off constraints set it.  sign-off period_ns
      would time at 952 ps without a word.                      Sign-off reports the period it timed.               figures
 ===  ==============================================  ========  ==================================================  ==========================

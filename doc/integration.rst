@@ -452,3 +452,35 @@ apb_clk     func    scan input of an APB write data     +13.4       r16
                     register, from its neighbour
 scan_clk    shift   sq_data register to its output pin  +4.3        r16
 ==========  ======  ==================================  ==========  ===
+
+11 Release 1.2
+==============
+
+Release 1.2 is the 1.15 GHz speed grade of release 1.1 (mpd Specification,
+section 17): core_clk at 869 ps, the other clocks and every port budget in
+picoseconds unchanged. Its layout r24 (files of commit 00efe34) keeps the die
+of section 1 and copies the pins of release 1.0 shape for shape, so the pin
+tables of section 2 and the keep-outs of section 8 hold for it; sign-off's
+frozen check found pins, pin order and outline equal to those of the rebuilt
+release 1.0 layout. Its placement, clock trees and hold buffers are its own.
+Its views are committed under handoff/1.2, and their abstract equals those
+of release 1.0 and 1.1 pin for pin. Release 1.2 has not passed its whole
+sign-off run (README, status), so its power and IR drop figures are not
+measured and section 7's figures belong to release 1.0.
+
+The hand-off check of r24 timed each output group in an empty top from the
+views and flat, and the following table gives the worst slack by corner.
+"Flat as signed off" counts from the reference register, as the block's own
+sign-off does; the difference to the views is the margin that an output
+loses at chip level, up to 32.9 ps (sq_out setup at SS).
+
+=========  =====  ======  ==========  ==================  ===
+Group      Check  Corner  Views (ps)  Flat as signed off  Run
+=========  =====  ======  ==========  ==================  ===
+tlp_out    setup  SS      +175.5      +207.6              r24
+tlp_out    hold   FF      +35.7       +51.6               r24
+sq_out     setup  SS      +76.8       +109.7              r24
+sq_out     hold   FF      +40.6       +57.1               r24
+apb_out    setup  SS      +2,192.5    +2,204.3            r24
+apb_out    hold   FF      +37.2       +42.8               r24
+=========  =====  ======  ==========  ==================  ===

@@ -295,3 +295,21 @@ fails if any failed; it takes about two hours and up to 36 GB.
 the same build. ``make ci`` is the test command of every landing, and
 The README lists the other targets. build/ may be a link to a folder outside
 the checkout.
+
+3 Release 1.2, not yet released
+===============================
+
+Release 1.2 is the function of release 1.1 with core_clk at 869 ps
+(1.15 GHz), synthesized and laid out again in the die and pins of release
+1.0 (mpd Specification, section 17). Its RTL and bench are release 1.1's,
+and its limits are those of signoff/mpd_fast.limits.toml.
+
+Its layout r24, built from the files of commit 00efe34, passes sign-off's
+lock, frozen, slack and electrical checks (setup +56.9 ps at func SS, hold
++2.9 ps at shift SS) and every project check on its database. The whole
+sign-off run of ``make signoff-1.2 SIGNOFF_FLAGS=--record`` on a clean
+checkout and the release run ``signoff run signoff/mpd_fast.toml --release``
+have not been run, so release 1.2 is not signed off and is not released.
+The comparison with release 1.1 is in the runs' records (Release 1.1
+against release 1.2). ``make signoff-1.2`` rebuilds it from a clean
+checkout.

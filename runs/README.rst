@@ -38,6 +38,9 @@ r19   release 1.1 whole sign-off,      sign-off   +29.2       0         +8.6    
       clean checkout
 r20   release 1.1 release run          sign-off   +29.2       0         +8.6        0         0      32,361     af1525c
 r21   release 1.1 timed at 869 ps      analysis   -68.7       -1570.3   +4.3 shift  -         -      32,361     f44ee72
+r22   release 1.2, pins placed anew    sign-off   +50.4       0         +9.7 shift  0         0      32,361     ffb5cf6
+r23   release 1.2, pins copied, ECO    sign-off   +53.0       0         +3.0        0         0      32,361     00efe34
+r24   release 1.2, scan_en tree        sign-off   +56.9       0         +2.9        0         0      32,361     00efe34
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16, r17, r19 and r20 the setup and hold
@@ -50,7 +53,11 @@ The first start of r16, named r16a, was stopped after its rebuilt check
 failed: the committed hand-off views came from a trial build that had been
 rebuilt on an older netlist (record r16). r18's figures are the router's own
 timing of the ECO of release 1.1 (trial 4 of its record). r21 timed the
-routed layout of r19 with core_clk at 869 ps and the flow's own extraction.
+routed layout of r19 with core_clk at 869 ps and the flow's own extraction. r22 to r24 are layouts of release 1.2 at 869 ps, whose
+setup and hold columns are those of sign-off's slack check alone (``--only
+slack,electrical``); r22 was rejected for its pins and r23 failed the
+electrical check (r23's figures are those of its attempt b, rebuilt from the
+files of 00efe34 with the top buffers left where placement put them).
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
@@ -84,3 +91,6 @@ diagnosis, the fix and the figures before and after.
 - ``r19_eco_signoff.rst``
 - ``r20_eco_release.rst``
 - ``r21_release_1_1_at_869.rst``
+- ``r22_grade_pins_placed.rst``
+- ``r23_grade_pins_copied.rst``
+- ``r24_grade_layout.rst``
