@@ -309,7 +309,9 @@ lock, frozen, slack and electrical checks (setup +56.9 ps at func SS, hold
 +2.9 ps at shift SS) and every project check on its database. The whole
 sign-off run of ``make signoff-1.2 SIGNOFF_FLAGS=--record`` on a clean
 checkout and the release run ``signoff run signoff/mpd_fast.toml --release``
-have not been run, so release 1.2 is not signed off and is not released.
+have not been run. A whole sign-off run on the build of r24 (r25, without
+``--record``) passed every check but record, which had no row to compare,
+so release 1.2 is not signed off and is not released.
 The comparison with release 1.1 is in the runs' records (Release 1.1
 against release 1.2). ``make signoff-1.2`` rebuilds it from a clean
 checkout.

@@ -41,6 +41,8 @@ r21   release 1.1 timed at 869 ps      analysis   -68.7       -1570.3   +4.3 shi
 r22   release 1.2, pins placed anew    sign-off   +50.4       0         +9.7 shift  0         0      32,361     ffb5cf6
 r23   release 1.2, pins copied, ECO    sign-off   +53.0       0         +3.0        0         0      32,361     00efe34
 r24   release 1.2, scan_en tree        sign-off   +56.9       0         +2.9        0         0      32,361     00efe34
+r25   release 1.2 whole sign-off       sign-off   +56.9       0         +2.9        0         0      32,361     1fba7f9
+      on the r24 build, no record
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16, r17, r19 and r20 the setup and hold
@@ -94,3 +96,5 @@ diagnosis, the fix and the figures before and after.
 - ``r22_grade_pins_placed.rst``
 - ``r23_grade_pins_copied.rst``
 - ``r24_grade_layout.rst``
+- ``r25_grade_whole_signoff.rst``
+- ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2

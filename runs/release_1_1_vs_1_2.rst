@@ -6,9 +6,8 @@ Release 1.1 (core_clk 952 ps) is given by its sign-off run r19 and release
 run r20 on af1525c, with the clock report of r16, whose clock tree the ECO
 kept. Release 1.2 (core_clk 869 ps) is given by its layout r24 on 00efe34:
 sign-off's slack and electrical checks (``--only slack,electrical``) and the
-project's checks on its database. The whole sign-off run of release 1.2 was
-not run on this layout, so its power, IR drop, DRC and LVS figures are not
-measured; those rows say so.
+project's checks on its database, and power and IR drop from the whole
+sign-off run r25 on the same build.
 
 ============================  ===================  ====================
 Slack by mode and corner      Release 1.1 (r20)    Release 1.2 (r24)
@@ -46,8 +45,9 @@ Hold buffers                  8,126, 4.55% (r16)   6,496, 3.79%
 Logic cell area               not restated here    14,222 µm² (95,062
                                                    cells with taps)
 Starting utilization          66.67%               66.04%
-Power, leakage part           195.64 mW (r19)      not measured
-Static IR drop VDD / VSS      2.36% / 1.58%        not measured
+Power on the workload at TT   195.64 mW (r19)      210.7 mW (r25); leakage
+                                                   part not read out
+Static IR drop VDD / VSS      2.36% / 1.58%        2.59% / 1.72% (r25)
 Insertion core_clk / qe_clk   352.2 / 276.7 ps     359.7 / 276.6 ps
 Skew core / qe / apb at SS    6.0 / 2.3 / 0.6 ps   7.1 / 2.6 / 0.8 ps
 Macro offsets built at SS     -98.1 to -105.0 ps   -99.4 to -104.4 ps
