@@ -1,6 +1,6 @@
-==============================================
+================================================
 r25 Release 1.2, whole sign-off on the r24 build
-==============================================
+================================================
 
 ``signoff run signoff/mpd_fast.toml`` ran every check on the build of r24
 (the files of commit 1fba7f9, built in place, not a clean checkout), without
