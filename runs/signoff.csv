@@ -39,3 +39,23 @@ mpd_eco,setup_slack_ns,0.029221
 mpd_eco,synth_cells,84037
 mpd_eco,timed_endpoints,80040
 mpd_eco,wire_length_um,787734
+mpd_fast,bench_beats_per_kcycle,1000
+mpd_fast,bench_contexts_open_max,56
+mpd_fast,bench_cycles,15724
+mpd_fast,bench_latency_ns,10.115
+mpd_fast,bench_open_contexts,49
+mpd_fast,bench_window_end_ns,12789
+mpd_fast,bench_window_start_ns,3881
+mpd_fast,cell_area_um2,14223.8
+mpd_fast,core_area_um2,32360.6
+mpd_fast,die_area_um2,33965.6
+mpd_fast,excepted_endpoints,267
+mpd_fast,exceptions,17
+mpd_fast,hold_slack_ns,0.002893
+mpd_fast,max_delays_ns,6.669
+mpd_fast,period_ns,0.869
+mpd_fast,power_mw,210.676
+mpd_fast,setup_slack_ns,0.056943
+mpd_fast,synth_cells,79550
+mpd_fast,timed_endpoints,80040
+mpd_fast,wire_length_um,825389
