@@ -464,12 +464,22 @@ tables of section 2 and the keep-outs of section 8 hold for it; sign-off's
 frozen check found pins, pin order and outline equal to those of the rebuilt
 release 1.0 layout. Its placement, clock trees and hold buffers are its own.
 Its views are committed under handoff/1.2, and their abstract equals those
-of release 1.0 and 1.1 pin for pin. Release 1.2 has not passed its whole
-sign-off run (README, status), so its power and IR drop figures are not
-measured and section 7's figures belong to release 1.0.
+of release 1.0 and 1.1 pin for pin. Release 1.2 was signed off by run r26
+(SIGNOFF PASS on a clean checkout of commit 1fec15a) and passed the release
+bars in r27 (mpd Release Notes, section 3).
 
-The hand-off check of r24 timed each output group in an empty top from the
-views and flat, and the following table gives the worst slack by corner.
+The block of release 1.2 draws 210.7 mW on the sustained workload at the
+typical corner (r26), against 195.6 mW for release 1.1; of it the macros
+take 158.4 mW and leakage 2.71 mW. Static IR drop is 2.59% (18.1 mV, at the
+interface table u_it_ram_0) on VDD and 1.72% (12.0 mV, at the reassembly RAM
+u_ra_ram_6) on VSS, within the block's 3% share, computed as in section 7
+with each rail fed over its M9 pin shapes; the chip grid must reach every M9
+strap along its length for the same reason. The supply pins are those of
+release 1.0.
+
+The hand-off check timed each output group in an empty top from the
+views and flat, in r24 and again in r26 with the same figures, and the
+following table gives the worst slack by corner.
 "Flat as signed off" counts from the reference register, as the block's own
 sign-off does; the difference to the views is the margin that an output
 loses at chip level, up to 32.9 ps (sq_out setup at SS).

@@ -296,22 +296,102 @@ the same build. ``make ci`` is the test command of every landing, and
 The README lists the other targets. build/ may be a link to a folder outside
 the checkout.
 
-3 Release 1.2, not yet released
-===============================
+3 Release 1.2
+=============
+
+3.1 Change
+----------
 
 Release 1.2 is the function of release 1.1 with core_clk at 869 ps
 (1.15 GHz), synthesized and laid out again in the die and pins of release
-1.0 (mpd Specification, section 17). Its RTL and bench are release 1.1's,
-and its limits are those of signoff/mpd_fast.limits.toml.
+1.0 (mpd Specification, section 17). Its RTL and bench are release 1.1's
+(rtl/ with the patches of eco/), and its limits are those of
+signoff/mpd_fast.limits.toml. qe_clk, apb_clk, scan_clk and every port
+budget in picoseconds are unchanged. The outline, the pins shape for shape,
+their layers and their order are release 1.0's; placement, clock trees,
+hold buffers and Vt mix are its own (runs r22 to r24).
 
-Its layout r24, built from the files of commit 00efe34, passes sign-off's
-lock, frozen, slack and electrical checks (setup +56.9 ps at func SS, hold
-+2.9 ps at shift SS) and every project check on its database. The whole
-sign-off run of ``make signoff-1.2 SIGNOFF_FLAGS=--record`` on a clean
-checkout and the release run ``signoff run signoff/mpd_fast.toml --release``
-have not been run. A whole sign-off run on the build of r24 (r25, without
-``--record``) passed every check but record, which had no row to compare,
-so release 1.2 is not signed off and is not released.
-The comparison with release 1.1 is in the runs' records (Release 1.1
-against release 1.2). ``make signoff-1.2`` rebuilds it from a clean
-checkout.
+3.2 Sign-off
+------------
+
+Release 1.2 is commit 1fec15a. The runs that signed it off are given in the
+following table, both on that commit. The commits after it change documents
+and the record of r26 (runs/signoff.csv) only.
+
+=====  =======  ===========================================  ===============
+Run    Commit   Command                                      Verdict
+=====  =======  ===========================================  ===============
+r26    1fec15a  make signoff-1.2 SIGNOFF_FLAGS=--record,     SIGNOFF PASS,
+                from a clean checkout                        31 checks;
+                                                             project checks
+                                                             all passed
+r27    1fec15a  signoff run signoff/mpd_fast.toml            SIGNOFF PASS,
+                --release, on the build of r26               32 checks, 16
+                                                             faults, record
+                                                             matched
+=====  =======  ===========================================  ===============
+
+signoff/mpd_fast.toml includes the grade's locked limits, takes the bench
+and function keys of release 1.1 unchanged and holds pins, pin order and
+outline in its [frozen] table against the rebuilt release 1.0 layout. A
+release run plants all 16 project faults of releases 1.0 and 1.1, and the
+bench caught each (run record r27).
+
+3.3 Targets
+-----------
+
+The targets are given in the following table with the figures of release
+1.2 and release 1.1. Slack, slew, drop and power of release 1.2 are
+sign-off's figures of r26 and r27, and the clock figures come from the
+project's clock report in r26, on the same build.
+
+=============================  =====================  ==================  ==================
+Target                         Limit                  Release 1.2         Release 1.1
+=============================  =====================  ==================  ==================
+core_clk period                -                      869 ps              952 ps
+Die area (outline goal)        33,966 µm²             33,966 µm²          33,966 µm²
+Throughput                     1000 beats/kcycle      1000                1000
+Setup at SS with 5% OCV        0 ps                   +56.9 ps func       +29.2 ps func
+Hold at SS, TT and FF          0 ps                   +2.9 ps (shift,     +8.6 ps (shift,
+                                                      SS)                 FF)
+Insertion, core_clk, qe_clk    380 ps                 359.7, 276.6 ps     352.2, 276.7 ps
+Hold buffers                   under 7% of cell area  3.79%               4.55%
+SLVT share                     35% of cells           0.68%               0.17%
+Starting utilization           66%                    66.04%              66.67%
+Worst slew                     320 ps                 242.1 ps            239.8 ps
+Static IR drop per rail        3%                     2.59% VDD, 1.72%    2.36% VDD, 1.58%
+                                                      VSS                 VSS
+Power                          none                   210.7 mW, leakage   195.64 mW, leakage
+                                                      2.71 mW             2.71 mW
+=============================  =====================  ==================  ==================
+
+The runs' records compare the two releases in more detail (Release 1.1
+against release 1.2).
+
+3.4 Hand-off
+------------
+
+``make fast-handoff`` builds the views of section 2.4 from release 1.2's
+database into build/fast/handoff, with the constraints of the grade's
+period. The abstract and the three timing models are committed under
+handoff/1.2 and compared by the check rebuilt of signoff/mpd_fast.toml; the
+abstract equals those of releases 1.0 and 1.1 pin for pin. The integration
+notes give the chip-level output margins (mpd Integration Notes,
+section 11).
+
+3.5 Known limitations
+---------------------
+
+Those of release 1.1 (section 1.6) hold, since the function and bench are
+the same. The shift hold margin is thin (+2.9 ps at SS from apb_paddr[4]),
+and the scan_en tree misses its 160 ps target on the placement estimate
+while it reads at most 97.3 ps routed. The README lists these with the rest.
+
+3.6 Rebuilding
+--------------
+
+``make signoff-1.2`` rebuilds release 1.0 and release 1.2 from a clean
+checkout, runs the whole sign-off of signoff/mpd_fast.toml and every project
+check on release 1.2's database, and fails if any failed; it took about an
+hour at eight threads (r26). ``signoff run signoff/mpd_fast.toml
+--release`` then judges the release bars on the same build.

@@ -43,9 +43,13 @@ r23   release 1.2, pins copied, ECO    sign-off   +53.0       0         +3.0    
 r24   release 1.2, scan_en tree        sign-off   +56.9       0         +2.9        0         0      32,361     00efe34
 r25   release 1.2 whole sign-off       sign-off   +56.9       0         +2.9        0         0      32,361     1fba7f9
       on the r24 build, no record
+r26a  first start of r26, stopped      sign-off   -           -         -           -         -      32,361     1fec15a
+r26   release 1.2 whole sign-off,      sign-off   +56.9       0         +2.9        0         0      32,361     1fec15a
+      clean checkout
+r27   release 1.2 release run          sign-off   +56.9       0         +2.9        0         0      32,361     1fec15a
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11, r12, r16, r17, r19 and r20 the setup and hold
+For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26 and r27 the setup and hold
 columns give the worst slack of all clocks, modes and corners in the run's
 report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
@@ -60,6 +64,9 @@ setup and hold columns are those of sign-off's slack check alone (``--only
 slack,electrical``); r22 was rejected for its pins and r23 failed the
 electrical check (r23's figures are those of its attempt b, rebuilt from the
 files of 00efe34 with the top buffers left where placement put them).
+The first start of r26, named r26a, was stopped after its first checks:
+its clone stood where sign-off's lock check found no locked limits to
+compare, and that check gave N/A (record r26).
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
@@ -97,4 +104,6 @@ diagnosis, the fix and the figures before and after.
 - ``r23_grade_pins_copied.rst``
 - ``r24_grade_layout.rst``
 - ``r25_grade_whole_signoff.rst``
+- ``r26_grade_signoff.rst``
+- ``r27_grade_release.rst``
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
