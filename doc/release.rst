@@ -392,6 +392,6 @@ while it reads at most 97.3 ps routed. The README lists these with the rest.
 
 ``make signoff-1.2`` rebuilds release 1.0 and release 1.2 from a clean
 checkout, runs the whole sign-off of signoff/mpd_fast.toml and every project
-check on release 1.2's database, and fails if any failed; it took about an
-hour at eight threads (r26). ``signoff run signoff/mpd_fast.toml
+check on release 1.2's database, and fails if any failed; it took about 50
+minutes at eight threads (r26). ``signoff run signoff/mpd_fast.toml
 --release`` then judges the release bars on the same build.

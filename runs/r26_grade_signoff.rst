@@ -7,8 +7,8 @@ clone of commit 1fec15a with its own empty build folder. It synthesized and
 laid out release 1.0 and release 1.2 side by side to GDS, built the hand-off
 views of release 1.2, ran the whole sign-off of ``signoff/mpd_fast.toml``
 with ``--record`` and then every project check on release 1.2's database.
-The build took 6 minutes, the sign-off command about 52 and the project
-checks 4, about an hour in all.
+The build took 6 minutes, the sign-off command about 42 and the project
+checks 2, about 50 minutes in all.
 
 A first start in a clone outside the project's work folder was stopped
 after its first checks: there, sign-off's lock check found no locked limits
