@@ -85,6 +85,17 @@ and the three Liberty views) equal to the ECO's build, and power gave
 195.64 mW on the workload at TT, r19's figure, of which leakage is 2.71 mW
 (SIGNOFF PARTIAL, as every ``--only`` run is).
 
+CI on the documents of the release
+==================================
+
+A fresh clone of 495e5d0 (the release commit's files with the records of r26
+and r27), outside the project's work folder and with HOME unset, ran
+``.ci/run``: 27 steps passed and none failed in 17 minutes. Its three
+function steps of sign-off printed SIGNOFF PARTIAL with "not applicable:
+lock", since that clone has no locked limits beside it; so CI passed without
+comparing the lock, and the lock check's pass rests on r26 and r27 (README,
+open items).
+
 Not checked
 ===========
 
