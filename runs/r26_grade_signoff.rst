@@ -14,7 +14,9 @@ A first start in a clone outside the project's work folder was stopped
 after its first checks: there, sign-off's lock check found no locked limits
 at the path that it reads, outside the repository, and gave N/A instead of
 comparing. The run was started again from a clone beside the working copy,
-where the lock check compared and passed; nothing else differed.
+where the lock check compared and passed; the eight checks that the first
+start had finished (rebuilt, size, placement, structure, bench, equiv,
+design, coverage) passed in both.
 
 Sign-off
 ========
