@@ -380,6 +380,27 @@ hold-buffers:
 	@cat $(HOLDBUF_DIR)/summary.txt
 
 # ============================================================================
+# Clock-gate enables
+# ============================================================================
+
+.PHONY: gate-enables
+
+ENABLE_DIR ?= build/enables
+
+# The worst setup and hold slack at the enables of each macro group's clock
+# gates, one session a corner and mode, on the final database as it stands.
+gate-enables:
+	@test -f $(FLOW_BUILD)/final.odb || { echo "gate-enables: no $(FLOW_BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(ENABLE_DIR)
+	@for session in ss_func ff_func ss_shift ff_shift; do \
+	    rm -f $(ENABLE_DIR)/$$session.txt; \
+	    GATE_CORNER=$${session%_*} GATE_MODE=$${session#*_} GATE_OUT=$(ENABLE_DIR)/$$session.txt \
+	        $(PNR) $(PNR_FLAGS) scripts/gate_enables.tcl > $(ENABLE_DIR)/$$session.log 2>&1 || \
+	        { tail -n 20 $(ENABLE_DIR)/$$session.log; exit 1; }; \
+	    cat $(ENABLE_DIR)/$$session.txt; echo; \
+	done
+
+# ============================================================================
 # Flow gate
 # ============================================================================
 
@@ -436,16 +457,17 @@ flow-gate-bad:
 model:
 	$(MAKE) -C formal
 
-# Kit cells that the RTL instantiates (the test clock multiplexers). The kit
-# ships Verilog for its RVT cells only, so the LVT names are made at run time
-# from those files, outside the repository.
+# Kit cells that the RTL instantiates (the test clock multiplexers, and the
+# clock gates of release 1.3). The kit ships Verilog for its RVT cells only,
+# so the LVT names are made at run time from those files, outside the
+# repository.
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS   := build/sim/kit_cells_lvt.v
+SIM_KIT     := $(addprefix $(KIT_VERILOG)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 
-$(SIM_CELLS):
+$(SIM_CELLS): $(SIM_KIT)
 	@mkdir -p $(@D)
-	cat $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+	cat $(SIM_KIT) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
 
 # Each run of the testbench is one entry of the bench's plusargs in
 # DESIGN_JSON, compiled and run by the simulator with its own log. A run
@@ -1057,6 +1079,63 @@ fast-checks: $(ECO_SRC)/done
 	exit $$failed
 
 # ============================================================================
+# Release 1.3 clock gating
+# ============================================================================
+
+# Release 1.1's function at the core period of release 1.2, with a clock gate
+# on every macro clock pin. The gates are lp/gating.patch, applied to a copy
+# of the release 1.1 sources under build/lp/src, and the layout is built
+# afresh in the outline and pins of release 1.0 with the settings of
+# lp/grade.mk. make lp-gds, lp-check-floorplan and so on run the target of
+# the same name so.
+include lp/grade.mk
+
+LP_DIR  := build/lp
+LP_SRC  := $(LP_DIR)/src
+LP_JSON := lp/design.json
+LP_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_JSON)"))["files"]))')
+LP_VARS  = FLOW_BUILD=$(LP_DIR)/flow NETLIST=$(LP_DIR)/synth/mpd_synth.v \
+           SYNTH_DIR=$(LP_DIR)/synth RTL_FILES="$(LP_RTL_LIST)" DESIGN_JSON=$(LP_JSON) \
+           MPD_CORE_PERIOD=$(LP_CORE_PERIOD) SYNTH_EFFORT=$(LP_SYNTH_EFFORT) FLOW_GRADE=$(LP_FLOW_SETTINGS) \
+           FLOW_GRADE_INPUTS="$(LP_FLOW_SETTINGS) $(LP_PIN_TABLE)" \
+           SKEW_SCHEDULE=$(LP_SCHEDULE) HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_COMMIT=handoff/1.3 \
+           GATE_DIR=$(LP_DIR)/gate SCAN_DIR=$(LP_DIR)/scan XCHECK_DIR=$(LP_DIR)/xcheck \
+           EQUIV_DIR=$(LP_DIR)/equiv BENCH_DIR=$(LP_DIR)/bench RISK_DIR=$(LP_DIR)/risk \
+           HOLDBUF_DIR=$(LP_DIR)/holdbuf ENABLE_DIR=$(LP_DIR)/enables RISK_SPEC= DOC_PICTURE=doc/layout_1_3.png \
+           DOC_PICTURE_ROUTED=doc/layout_routed_1_3.png
+
+.PHONY: lp-src lp-checks
+
+# The copy is made again when the release 1.1 copy or the patch changes its
+# content.
+$(LP_DIR)/src.stamp: $(ECO_SRC)/done FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(LP_PATCH); find $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) -type f | sort | xargs sha256sum; } \
+	    | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(LP_SRC)/done: $(LP_DIR)/src.stamp
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(LP_SRC)/
+	patch -d $(LP_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(LP_PATCH)
+	@touch $@
+
+lp-src: $(LP_SRC)/done
+
+lp-%: $(LP_SRC)/done FORCE
+	@$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# The checks of release 1.3 on its routed database, as for release 1.2
+lp-checks: $(LP_SRC)/done
+	@failed=0; \
+	for check in "clock-report CLOCK_DB=$(LP_DIR)/flow/final.odb" check-floorplan flow-gate equiv xcheck \
+	             handoff-check "scan-sim SCAN_DB=$(LP_DIR)/flow/final.odb"; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(LP_VARS) || { failed=1; echo "== $$check FAILED"; }; \
+	done; \
+	exit $$failed
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -1072,26 +1151,33 @@ ci:
 # ============================================================================
 
 # Everything is rebuilt from the committed files to GDS: release 1.0, the
-# release 1.1 ECO on its routed database, and the release 1.2 speed grade
-# beside them. Each release's whole sign-off run follows, then the
-# project's own checks of the targets that it does not measure, on that
-# release's database. One whole run at a time: each takes over an hour and
-# 36 GB. Every check runs whatever the ones before gave, and the target
-# fails if any failed. SIGNOFF_FLAGS=--record writes each configuration's
-# rows in runs/signoff.csv. Release 1.2 reads the rebuilt release 1.0
-# layout for its outline and pins, so signoff-1.2 builds that too.
+# release 1.1 ECO on its routed database, and release 1.3, the clock-gated
+# 1.15 GHz part, beside them. Each current release's whole sign-off run
+# follows, then the project's own checks of the targets that it does not
+# measure, on that release's database. One whole run at a time: each takes
+# most of an hour and 36 GB. Every check runs whatever the ones before gave,
+# and the target fails if any failed. SIGNOFF_FLAGS=--record writes each
+# configuration's rows in runs/signoff.csv. Releases 1.2 and 1.3 read the
+# rebuilt release 1.0 layout for their outline and pins, so signoff-1.2 and
+# signoff-1.3 build that too. Release 1.2 is superseded by release 1.3 and
+# stays buildable alone.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-build-1.1 signoff-build-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-build-1.1 signoff-build-1.2 \
+        signoff-build-1.3
 
 signoff:
-	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR) $(FAST_DIR)
-	$(MAKE) signoff-build-1.1 signoff-build-1.2
+	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR) $(FAST_DIR) $(LP_DIR)
+	$(MAKE) lp-src
+	$(MAKE) signoff-build-1.1 & release_1_1=$$!; \
+	$(MAKE) lp-gds && $(MAKE) lp-handoff; status=$$?; \
+	wait $$release_1_1 || status=1; \
+	exit $$status
 	@failed=0; \
 	signoff run signoff/mpd_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
-	signoff run signoff/mpd_fast.toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) fast-checks || failed=1; \
+	signoff run signoff/mpd_lp.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) lp-checks || failed=1; \
 	exit $$failed
 
 signoff-1.1:
@@ -1110,8 +1196,16 @@ signoff-1.2:
 	$(MAKE) fast-checks || failed=1; \
 	exit $$failed
 
-# Release 1.0 and the grade share no build folder, so their flows run side
-# by side.
+signoff-1.3:
+	rm -rf build/synth $(FLOW_BUILD) $(ECO_DIR) $(LP_DIR)
+	$(MAKE) signoff-build-1.3
+	@failed=0; \
+	signoff run signoff/mpd_lp.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) lp-checks || failed=1; \
+	exit $$failed
+
+# Release 1.0 and the 1.15 GHz parts share no build folder, so their flows
+# run side by side.
 signoff-build-1.1:
 	$(MAKE) gds
 	$(MAKE) eco-gds
@@ -1121,6 +1215,13 @@ signoff-build-1.2:
 	$(MAKE) eco-src
 	$(MAKE) gds & release_1_0=$$!; \
 	$(MAKE) fast-gds && $(MAKE) fast-handoff; status=$$?; \
+	wait $$release_1_0 || status=1; \
+	exit $$status
+
+signoff-build-1.3:
+	$(MAKE) lp-src
+	$(MAKE) gds & release_1_0=$$!; \
+	$(MAKE) lp-gds && $(MAKE) lp-handoff; status=$$?; \
 	wait $$release_1_0 || status=1; \
 	exit $$status
 
