@@ -1338,3 +1338,179 @@ their values at 869 ps. The constraints take 952 ps when nothing sets
 MPD_CORE_PERIOD, so every make target of the grade sets it, the grade's
 sign-off configuration sets it for each mode, and the hand-off constraints
 of the grade set it in their first lines.
+
+
+18 Clock gating of release 1.3
+==============================
+
+Release 1.3 is the function of release 1.1 at the core period of release 1.2
+(869 ps), with a clock gate on every macro clock pin, laid out afresh in the
+outline and pins of release 1.0. Every target of section 17 stands, and the
+workload power at TT must be at most 179.0 mW, 15% below the 210.7 mW of
+release 1.2. The gates are a patch of their own, applied to the patched RTL
+of release 1.1, and nothing else in the RTL changes.
+
+18.1 Power of release 1.2
+-------------------------
+
+The routed layout of release 1.2 was rebuilt from its committed files and
+its workload power taken by class (run r28). The macros' Liberty views
+charge 1.345 pJ on every edge of every macro clock pin, whether or not the
+macro is enabled in that cycle, so the 36 macro clock pins draw 113.3 mW
+and most of it in idle cycles. The following table gives the classes, with
+the flops' clock-pin share estimated per cell from flops whose output never
+toggles.
+
+=================================  =======  =====
+Class                              mW       Share
+=================================  =======  =====
+Macro clock pins                   113.26   53.8%
+Macro data and enable pins         0.56     0.3%
+Macro leakage                      2.58     1.2%
+Fixed macro power of the limits    41.80    19.8%
+Flop clock pins                    26.74    12.7%
+Flop data                          2.95     1.4%
+Clock trees                        13.05    6.2%
+Combinational logic                6.28     3.0%
+Repair and port buffers            2.68     1.3%
+Hold buffers                       0.43     0.2%
+Standard-cell leakage              0.13     0.1%
+Total                              210.68
+=================================  =======  =====
+
+The macro clock pins split by group as the next table shows. The duty is
+the share of cycles in which the pin's enable is asserted on the workload,
+and the idle power is what a gate on that pin removes.
+
+==========  ======  ==========  =====  =======
+Group       Macros  Clock (mW)  Duty   Idle mW
+==========  ======  ==========  =====  =======
+PT          2       6.18        0.341  4.08
+IT          2       6.18        0.340  4.08
+RA write    8       24.73       0.680  7.92
+RA read     8       24.73       0.339  16.36
+SB write    8       24.73       0.339  16.36
+SB read     8       26.90       0.311  18.53
+Total       36                         67.33
+==========  ======  ==========  =====  =======
+
+18.2 Gates
+----------
+
+Each macro clock pin gets a gate of its own inside its macro wrapper (36
+gates), opened by the enable of its port: ce on PT and IT, wen on the write
+clocks and ren on the read clocks of RA and SB. The gate is the kit's
+integrated clock gate, whose latch holds the enable while the clock is low,
+so the gated clock cannot glitch. It passes the edge of every cycle in
+which the macro is accessed, so a macro sees exactly the edges that it
+uses and the first access after a gate opens is served in its own cycle.
+The gate drives the macro's 25 fF clock pin itself. It is ICGx8DC in LVT,
+which does so in about 32 ps with 37 ps of slew at SS, since the 3x gate of
+the first layout took 62 ps and 107 ps of slew there (run r29).
+
+The expected power is 210.7 - 67.3 = 143.4 mW plus the gates' own, under
+the 179.0 mW target by about 35 mW. The flop banks are not gated in this
+release. The next table gives the large banks with their outputs' toggles
+per edge, a lower bound of their enable rate.
+
+================================  =====  =====  =======
+Bank                              Flops  Mean   Highest
+================================  =====  =====  =======
+Context tags, masks and fields    5,887  0.004  0.375
+RA write stage                    583    0.168  0.338
+Ordering rows                     3,080  0.001  0.072
+Slot register                     525    0.085  0.153
+Beat pipeline                     2,497  0.163  0.175
+Slot queue numbers                1,536  0.001  0.001
+SB output stages                  1,580  0.077  0.164
+Error log                         1,242  0.000  0.002
+APB registers                     332    0.002  0.065
+================================  =====  =====  =======
+
+A flop's clock pin costs about 1.25 fJ a cycle at 869 ps (26.74 mW over
+18,618 flops), so a gate of 8 flops or more on a bank that loads in under
+half the cycles pays for its own clock pin. The quiet banks above (12,077
+flops) could save up to about 17 mW at their clock pins and a share of the
+leaf buffers. Gated register branches would, however, sit in the trees
+whose skew is limited to 60 ps, and the tree builder balances gated branches
+against free ones only coarsely. Since the macro gates alone reach the target
+with margin, the flop banks stay ungated, and their gating is recorded as
+the next saving.
+
+18.3 Placement and trees
+------------------------
+
+A gate stands beside its macro's clock pin, where its enable arrives with
+the macro's own enable pin, and the hub of its group's tap drives the
+gate's clock input in place of the buffer that drove the pin in release
+1.2. The gate is therefore part of its group's branch, and each offset of
+section 11.1 is measured at the macro pin, gate included. The register
+trees carry no gate, so the insertion and skew of the unscheduled registers
+are built as in release 1.2. The start values of the schedule are those of
+section 11.1, and the schedule is derived again from the release's own
+layout by the rule of section 17.6, with one addition: a group whose gated
+branch cannot reach its start offset within the insertion cap of the
+register trees takes the offset that it builds, provided that its inputs
+keep their hold at FF.
+
+The hold budget stays at 7% of the standard-cell area. The gates add no
+hold path of their own beyond their enables, and release 1.2 used 3.79%
+(6,496 buffers, 539 µm²), of which 72% serve the port budgets' minimum
+delays.
+
+18.4 Enable timing
+------------------
+
+A gate's clock arrives ahead of its macro pin by the gate's delay, about
+32 ps at SS, and its enable must settle a setup time before that edge. The
+gate's setup at SS is 85 ps for an enable slew of 20 to 40 ps and about
+100 ps at 80 ps, which an enable net to 16 pins along a column reaches. The
+macro's own enable pin has 50 ps of setup, so a path to a gate has about
+32 + 100 - 50 = 82 ps less than the path to the macro's enable pin had.
+From a register at the mean arrival, with the 5% derate on the divergent
+clock paths (about 28 ps at SS), a core_clk path to a gate has
+869 - 26.1 - 100 - 32 - 100 - 28 = 583 ps. The following table gives each
+group's enable, where it comes from, and its budget.
+
+==========  =============  ====================================  ======
+Group       Enable         From                                  Budget
+==========  =============  ====================================  ======
+PT          ce             port registers and the table state    583 ps
+IT          ce             PT read data and the entry select     443 ps
+RA write    wen            merge write register                  583 ps
+RA read     ren            the read_valid register of ordering   583 ps
+SB write    wen (slot_wr)  slot write register                   583 ps
+SB read     ren (issue)    issue pointer, write pointer, stages  516 ps
+==========  =============  ====================================  ======
+
+The IT budget counts from the PT clock edge, which carries the same
+offset: 869 - 26.1 - 32 - 100 - 28 = 683 ps, less the PT access of 218 ps
+with its 10% derate (240 ps). The SB read budget is on qe_clk:
+800 - 24 - 100 - 32 - 100 - 28 = 516 ps. The SB read enable is the
+tightest in logic, because issue compares the issue pointer with the
+synchronized write pointer and counts the output stages before it fans out
+to 16 macro pins and the pointer enables. In the first layout it began
+setup repair 116 ps short at the gate of SB macro 1, and repair closed it
+(run r29). If a layout leaves an enable below the repair's aim, the fixes
+are known: for SB read, the group's offset moves later by up to 30 ps, which
+leaves about 45 ps of hold at its inputs at FF, and for IT, the gate opens
+on the OR of the decode stage's entry select registers and the table
+access, which stand for the whole access cycle and cover every IT read, at
+a cost of about 2 mW.
+
+The hold check of a gate is met with margin at FF, where its clock leads
+the launching registers by about 57 ps plus the gate's delay. The IT gate
+is launched by the PT macro on the same offset, so its lead is the gate
+delay alone, against a PT access of about 120 ps at FF.
+
+18.5 Test and reset
+-------------------
+
+The gate's test enable is scan_en. In shift mode scan_en holds every gate
+open, so the macros see scan_clk on every edge as in release 1.2. No scan
+flop is behind a gate, so every flop shifts whatever the gates do. In
+capture and in functional mode the gates follow the functional enables.
+During a reset the enables are deasserted by their reset registers, so the
+macros receive no edge, which they did not use before either. Sign-off
+times the gates in both modes, and the shift simulation of every chain runs
+on the routed netlist with the gates in place.
