@@ -212,3 +212,51 @@ G7   The constraints take 952 ps where nothing sets  low       Every make target
      MPD_CORE_PERIOD, so a session outside them                configuration and its hand-off constraints set it.  sign-off period_ns
      would time at 952 ps without a word.                      Sign-off reports the period it timed.               figures
 ===  ==============================================  ========  ==================================================  ==========================
+
+
+4 Clock gating of release 1.3
+=============================
+
+The plan of release 1.3 (specification section 18) was checked before the
+layout was closed, by working cases through it against the requirements and
+the release's targets: ordinary operation, reset, scan shift and capture,
+the first access after a gate opens, a read and a write to one register
+file in one cycle, and the enable budgets at 869 ps recomputed from the
+Liberty views and the first gated layout. The gates were found to give each
+macro exactly the edges it uses, in the right clock domain, with the
+enables cleared by reset, and the power estimate was confirmed. The faults
+found are listed in the following table.
+
+===  ==============================================  ========  ==================================================  ==========================
+ID   Failing case                                    Severity  Fix, or reason for none                             Covered by
+===  ==============================================  ========  ==================================================  ==========================
+L1   The plan named the IT enable the tightest. The  medium    Section 18.4 ranks SB read first and gives it a     make lp-gate-enables at
+     SB read enable (issue) compares the issue                 fallback of its own: its offset moves later by up   SS and FF, sign-off
+     pointer with the synchronized write pointer               to 30 ps, which leaves about 45 ps of hold at its   gating checks
+     and counts the output stages before it fans               inputs at FF.
+     out to 16 pins, and in the first gated
+     layout it began setup repair 116 ps short at
+     the gate of SB macro 1.
+L2   The IT fallback enable, the page stage's        medium    The fallback is the OR of the decode stage's entry  +test=basic (lone
+     valid register, is a cycle late: for a lone               select and the table access, present in the cycle   doorbells), if the
+     doorbell after an idle cycle the IT gate                  of the access. The fallback was not needed          fallback is ever used
+     stays closed at the edge of the IT read, and              (section 18.4).
+     the beat is checked against the previous
+     lookup's entry.
+L3   The enable budgets took a macro enable setup    medium    Budgets recomputed with 50 ps at the macro, about   specification 18.4,
+     of a few ps (Liberty gives 50 ps), counted                100 ps of gate setup at the slew of a 16-pin        make lp-gate-enables
+     the IT offset twice, took the gate's setup at             enable, the 5% derate on the divergent clock
+     low enable slew (85 ps, about 100 ps at                   paths, and the IT window counted from the PT edge.
+     80 ps), named two wrong sources and left out
+     the 5% derate.
+L4   With the gates, the RA write, RA read and SB    medium    The gated branch of a group takes the offset it     make lp-clock-report at
+     write taps were built 15.3, 15.7 and 11.1 ps              builds where its inputs keep their hold at FF       SS and FF
+     from the schedule at the clock stage, because             (section 18.3): RA write and RA read are
+     the gate is slower than the driver it                     scheduled at -85 and -48 ps. SB write stays at
+     replaced and the insertion cap stopped the                -100 ps, built within 11 ps.
+     register trees' delay at 66.1 of 81.5 ps.
+L5   The plan gave 28 macro clock pins for 36, no    low       Corrected: 36 pins, a hold budget in section        specification 18.1,
+     hold budget, the gate's hold argued at SS,                18.3, the gate's hold argued at FF in 18.4, the     18.3 and 18.4, the
+     and a schedule file copied from release 1.2,              schedule of the release's own layout, and the       bench (make lp-bench)
+     and no bench run of the gated RTL was seen.               bench run on the gated RTL and netlists.
+===  ==============================================  ========  ==================================================  ==========================
