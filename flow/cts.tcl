@@ -88,24 +88,38 @@ detailed_placement
 # the tree builder balances them with the registers. Each group returns on
 # a tap of its own after the tree.
 set schedule [read_schedule $::env(SKEW_SCHEDULE)]
-set group_sinks {}
-set group_clock {}
+set group_sinks   {}
+set group_entries {}
+set group_clock   {}
+
+# A macro clock pin behind a clock gate enters the tree at the gate's clock
+# input, and the gate stays on the pin.
+proc clock_entry {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+        return [[$driver getInst] findITerm CLK]
+    }
+    return $iterm
+}
+
 foreach row $schedule {
     set group [dict get $row group]
     set sinks [schedule_sinks [dict get $row sinks]]
+    set entries [lmap iterm $sinks {clock_entry $iterm}]
     set clock ""
     dict for {name net} $root_nets {
-        if {[$net getName] eq [[[lindex $sinks 0] getNet] getName]} {
+        if {[$net getName] eq [[[lindex $entries 0] getNet] getName]} {
             set clock $name
         }
     }
     if {$clock eq ""} {
         error "cts: the sinks of $group are on no clock root net"
     }
-    foreach iterm $sinks {
+    foreach iterm $entries {
         $iterm disconnect
     }
     dict set group_sinks $group $sinks
+    dict set group_entries $group $entries
     dict set group_clock $group $clock
     puts [format "macro group %-9s %2d pins on %s" $group [llength $sinks] $clock]
 }
@@ -237,25 +251,33 @@ foreach row $schedule {
     set sinks [dict get $group_sinks $group]
     set net   [dict get $tap_nets [dict get $group_clock $group]]
 
-    set drivers {}
+    # A clock gate stands at its macro's clock pin and drives it, so the hub
+    # drives the gate's clock input directly.
+    set hub_loads {}
     set x 0.0
     set y 0.0
-    foreach iterm $sinks pin [sink_pins $sinks] {
-        $iterm connect $net
+    foreach iterm $sinks entry [dict get $group_entries $group] pin [sink_pins [dict get $group_entries $group]] {
+        $entry connect $net
         lassign [$iterm getAvgXY] found pin_x pin_y
         set x [expr {$x + $pin_x}]
         set y [expr {$y + $pin_y}]
-        lappend drivers [get_full_name [insert_buffer -buffer_cell $tap_driver_cell \
+        if {$entry ne $iterm} {
+            [$entry getInst] setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+            [$entry getInst] setPlacementStatus PLACED
+            lappend hub_loads [get_full_name $pin]
+            continue
+        }
+        set driver [get_full_name [insert_buffer -buffer_cell $tap_driver_cell \
             -load_pins [list $pin] -location [list [um $pin_x] [um $pin_y]] \
             -buffer_name tap_${id}_driver -net_name tap_${id}_pin]]
+        lappend hub_loads $driver/A
     }
     set centre [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
     set origin [net_origin $net]
     set length [um [expr {abs([lindex $centre 0] - [lindex $origin 0]) + abs([lindex $centre 1] - [lindex $origin 1])}]]
 
     set chain [list [get_full_name [insert_buffer -buffer_cell $tap_stage_cell \
-        -load_pins [lmap driver $drivers {string cat $driver /A}] \
-        -buffer_name tap_${id}_hub -net_name tap_${id}_hub]]]
+        -load_pins $hub_loads -buffer_name tap_${id}_hub -net_name tap_${id}_hub]]]
     for {set stage 0} {$stage < int(ceil($length / $tap_spacing))} {incr stage} {
         lappend chain [get_full_name [insert_buffer -buffer_cell $tap_stage_cell \
             -load_pins [list [lindex $chain end]/A] \
@@ -264,7 +286,7 @@ foreach row $schedule {
     place_chain [lreverse $chain] $origin $centre
     dict set tap_heads $group [lindex $chain end]
     dict set tap_stages $group $chain
-    puts [format "tap %-9s %d trunk stages over %.0f um to %d drivers" $group [llength $chain] $length [llength $drivers]]
+    puts [format "tap %-9s %d trunk stages over %.0f um to %d loads" $group [llength $chain] $length [llength $hub_loads]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -651,6 +673,13 @@ proc clock_network {net} {
 set clock_cells $shift_cells
 dict for {clock net} $root_nets {
     lappend clock_cells [[[$net getFirstOutput] getInst] getName] {*}[clock_network $net]
+}
+dict for {group entries} $group_entries {
+    foreach entry $entries sink [dict get $group_sinks $group] {
+        if {$entry ne $sink} {
+            lappend clock_cells [[$entry getInst] getName]
+        }
+    }
 }
 set_dont_touch [get_cells $clock_cells]
 puts "clock network: [llength $clock_cells] cells kept"

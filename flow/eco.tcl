@@ -46,6 +46,63 @@ extract_routed
 lassign [design_slacks] setup hold
 set limit_misses [limit_violations]
 
+# ============================================================================
+# Shift clock balance
+# ============================================================================
+
+# The clock stage meets the trees under scan_clk on placement estimates.
+# Each tree's mean under scan_clk is measured again here on extracted
+# wires, and a tree that lies ahead of the core_clk tree by more than the
+# tolerance at either corner gets delay cells in front of its test clock
+# mux, where only scan_clk passes them.
+set shift_clocks    {core_clk qe_clk apb_clk}
+set shift_tolerance 3.0
+set shift_limit     12
+set shift_late      {}
+
+# The test clock mux of a clock is the one cell on its port.
+proc shift_mux {clock} {
+    set cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]]
+    if {[llength $cells] != 1} {
+        error "eco: [llength $cells] cells on the port $clock, where the test clock mux should be alone"
+    }
+    get_full_name $cells
+}
+
+proc shift_tree_means {clock} {
+    set pins [clock_registers $clock]
+    lmap scene {ss ff} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [clock_mid_arrival $pin scan_clk $scene]}]
+        }
+        expr {$total / [llength $pins]}
+    }
+}
+
+if {$eco_shift_balance} {
+    set shift_base {}
+    foreach clock $shift_clocks {
+        set means [shift_tree_means $clock]
+        set mux_pin [get_pins [shift_mux $clock]/Y]
+        dict set shift_base $clock [list $means [lmap scene {ss ff} {clock_mid_arrival $mux_pin scan_clk $scene}] $mux_pin]
+        puts [format "eco: shift mean %-10s %7.1f ps at ss %7.1f ps at ff" $clock {*}$means]
+    }
+    # The core_clk tree holds most registers and sets the mean that the
+    # shift port budgets count from, so the other trees meet it.
+    set shift_reference core_clk
+    set shift_target [lindex [dict get $shift_base $shift_reference] 0]
+    foreach clock $shift_clocks {
+        if {$clock eq $shift_reference} {
+            continue
+        }
+        set gap [lmap mean [lindex [dict get $shift_base $clock] 0] goal $shift_target {expr {abs($goal - $mean)}}]
+        if {[tcl::mathfunc::max {*}$gap] > $shift_tolerance} {
+            dict set shift_late $clock [shift_mux $clock]
+        }
+    }
+}
+
 set report [open $report_dir/7_eco.rpt w]
 write_slack_table $report "Routed design before the ECO, 5% derates, extracted wires" $slack_checks
 puts $report ""
@@ -55,7 +112,8 @@ puts $report [format "%-24s %10d" "slew and load misses" $limit_misses]
 
 # A design with nothing to repair passes through unchanged, so that the
 # stage costs nothing and the routed database is the one that goes on.
-if {![dict size $marker_nets] && !$limit_misses && $setup >= $setup_margin && $hold >= $hold_floor} {
+if {![dict size $marker_nets] && !$limit_misses && $setup >= $setup_margin && $hold >= $hold_floor &&
+        ![dict size $shift_late]} {
     puts $report ""
     puts $report "Nothing to repair: the routed database passes through unchanged."
     close $report
@@ -104,6 +162,79 @@ set hold_cell    BUFx2_ASAP7_75t_L
 set hold_inserts 200
 
 global_route -start_incremental
+
+# Each tree that misses the core_clk tree under scan_clk takes a delay cell
+# in front of its mux, or gives back one of the clock stage's shift delay
+# cells, one at a time while the worse corner comes closer. The mux
+# output's arrival follows each change, so the registers are not timed
+# again for every step.
+proc shift_miss {clock} {
+    global shift_base shift_target
+    lassign [dict get $shift_base $clock] means then pin
+    set worst 0.0
+    foreach mean $means old $then scene {ss ff} goal $shift_target {
+        set now [expr {$mean + [clock_mid_arrival $pin scan_clk $scene] - $old}]
+        set worst [expr {max($worst, abs($goal - $now))}]
+    }
+    return $worst
+}
+
+dict for {clock mux} $shift_late {
+    set miss [shift_miss $clock]
+    set added {}
+    set removed {}
+
+    # The mux, the shift driver in front of it and the delay cells are kept
+    # from repair.
+    set delays [lsort [lmap inst [$block getInsts] {
+        expr {[string match shift_${clock}_delay* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set kept [concat [list $mux [get_full_name [get_cells -of_objects [get_pins -of_objects \
+        [get_nets -of_objects [get_pins $mux/A1]] -filter "direction == output"]]]] $delays]
+    unset_dont_touch [get_cells $kept]
+    while {[llength $added] + [llength $removed] < $shift_limit} {
+        if {![llength $removed]} {
+            set cell [get_full_name [insert_buffer -buffer_cell $hold_cell -load_pins [list $mux/A1] \
+                -location [lmap value [[$block findInst $mux] getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+                -buffer_name eco_shift_$clock -net_name eco_shift_$clock]]
+            set trial [shift_miss $clock]
+            if {$trial < $miss} {
+                lappend added $cell
+                set miss $trial
+                continue
+            }
+            remove_buffers [list $cell]
+        }
+        if {[llength $added] || ![llength $delays]} {
+            break
+        }
+        # A cell is given back only where its own delay, taken off the
+        # tree's mean at each corner, brings the worse corner closer.
+        set cell [lindex $delays 0]
+        set steps [lmap scene {ss ff} {
+            expr {[clock_mid_arrival [get_pins $cell/Y] scan_clk $scene] - [clock_mid_arrival [get_pins $cell/A] scan_clk $scene]}
+        }]
+        set trial 0.0
+        foreach scene {ss ff} step $steps goal $shift_target mean [lindex [dict get $shift_base $clock] 0] \
+                old [lindex [dict get $shift_base $clock] 1] {
+            set now [expr {$mean + [clock_mid_arrival [lindex [dict get $shift_base $clock] 2] scan_clk $scene] - $old - $step}]
+            set trial [expr {max($trial, abs($goal - $now))}]
+        }
+        if {$trial >= $miss} {
+            break
+        }
+        remove_buffers [list $cell]
+        set miss [shift_miss $clock]
+        lappend removed $cell
+        set delays [lrange $delays 1 end]
+    }
+    set_dont_touch [get_cells [concat [lmap name $kept {expr {$name in $removed ? [continue] : $name}}] $added]]
+    puts [format "eco: shift delay %-10s %d cells added, %d removed, %.1f ps from %s" $clock [llength $added] \
+        [llength $removed] $miss $shift_reference]
+}
+if {[dict size $shift_late]} {
+    lassign [design_slacks] setup hold
+}
 
 # Slew repair works from placement estimates, so it cannot see a net that
 # the router carried round the macro columns, and its buffers beside the

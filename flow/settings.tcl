@@ -175,6 +175,9 @@ set stitch_overflow 0.30
 # Hold aim of the repair on the routed design
 set eco_hold_margin 10.0
 
+# Balance the trees under scan_clk again with extracted wires
+set eco_shift_balance 0
+
 # ============================================================================
 # Speed grade
 # ============================================================================

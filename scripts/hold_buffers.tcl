@@ -999,8 +999,11 @@ foreach clock {core_clk qe_clk apb_clk} {
                 }
                 continue
             }
-            if {![is_repeater $inst]} {
-                error "the tree of $clock reaches $name, no buffer or inverter"
+            # A clock gate passes the tree on from its clock input.
+            set gate_clock [expr {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK] &&
+                                  [[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+            if {![is_repeater $inst] && !$gate_clock} {
+                error "the tree of $clock reaches $name, no buffer, inverter or clock gate"
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

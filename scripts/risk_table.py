@@ -234,7 +234,11 @@ def spec_text(path, lines):
 # Skew schedule reasons
 # ============================================================================
 
-def schedule_reason(name, slow, fast, run):
+# Start offset of every group at SS (specification section 11.1)
+START_OFFSET_PS = -100.0
+
+
+def schedule_reason(name, slow, fast, run, offset):
     key = group_key(name)
     has_outputs = slow.text(key + ".outputs") != "0"
     setup = f"setup slack at SS of {slack(slow.number(key + '.setup_in.slack_ps'))} ps into the macros"
@@ -245,7 +249,10 @@ def schedule_reason(name, slow, fast, run):
         hold += f" and {slack(fast.number(key + '.hold_out.slack_ps'))} ps behind their outputs"
     buffers = fast.count(key + ".hold_buffers_in") + fast.count(key + ".hold_buffers_out")
     counted = {0: "no hold buffer", 1: "one hold buffer"}.get(buffers, f"{buffers} hold buffers")
-    return f"kept at the start value with as-built {setup} and {hold} and {counted} on these paths ({run})"
+    if offset == START_OFFSET_PS:
+        return f"kept at the start value with as-built {setup} and {hold} and {counted} on these paths ({run})"
+    return (f"set at {offset:g} ps ({offset - START_OFFSET_PS:+g} ps from the start value) with as-built {setup} "
+            f"and {hold} and {counted} on these paths ({run})")
 
 
 def schedule_text(path, slow, fast, run):
@@ -267,7 +274,11 @@ def schedule_text(path, slow, fast, run):
         group = fields[header.index("group")]
         if group not in SCHEDULE_GROUPS:
             raise ReportError(f"{path}: group {group} is not in the risk report")
-        fields[header.index("reason")] = schedule_reason(group, slow, fast, run)
+        try:
+            offset = float(fields[header.index("offset_ss_ps")])
+        except (ValueError, IndexError):
+            raise ReportError(f"{path}: no offset_ss_ps of {group}")
+        fields[header.index("reason")] = schedule_reason(group, slow, fast, run, offset)
         lines[index] = ",".join(fields)
         seen.add(group)
     if seen != set(SCHEDULE_GROUPS):
