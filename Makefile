@@ -862,6 +862,54 @@ eco-bench: $(ECO_SRC)/done
 	@$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench
 
 # ============================================================================
+# Flush poll probe
+# ============================================================================
+
+# The flush run of release 1.1's bench under Verilator, the simulator of
+# sign-off's bench check, and under the team's simulator, each on a copy of
+# the bench that prints every STATUS poll of wait_flushed with the open
+# contexts it read. The two traces must agree poll for poll, so that the
+# loop is shown to see each value that its poll returns in both. The bench
+# itself is not changed. flush-probe-bad drops one poll from a copy of the
+# Verilator trace, which the comparison must reject.
+PROBE_DIR   := build/flush_probe
+PROBE_ARGS  := +test=flush +period_ns=0.952
+
+.PHONY: flush-probe flush-probe-bad
+
+$(PROBE_DIR)/src.done: $(ECO_SRC)/done scripts/flush_probe.py
+	@rm -rf $(PROBE_DIR)/src
+	@mkdir -p $(PROBE_DIR)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(PROBE_DIR)/src/
+	python3 scripts/flush_probe.py instrument $(PROBE_DIR)/src/tb/mpd_tb_env.sv
+	@touch $@
+
+$(PROBE_DIR)/files.f: $(PROBE_DIR)/src.done $(SIM_CELLS)
+	@{ ls macros/*.sv; echo $(SIM_CELLS); \
+	   python3 -c 'import json; d = json.load(open("$(ECO_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	   | sed 's#^$(ECO_SRC)/#$(PROBE_DIR)/src/#'; } > $@
+
+$(PROBE_DIR)/verilator.log: $(PROBE_DIR)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top mpd_tb -j $(TOOL_THREADS) \
+	    -Mdir $(PROBE_DIR)/obj -f $(PROBE_DIR)/files.f -o mpd_tb > $(PROBE_DIR)/verilator_build.log 2>&1 \
+	    || { tail -n 20 $(PROBE_DIR)/verilator_build.log; exit 1; }
+	$(PROBE_DIR)/obj/mpd_tb $(PROBE_ARGS) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(PROBE_DIR)/team.log: $(PROBE_DIR)/files.f
+	$(SIM) $(SIM_FLAGS) -f $(PROBE_DIR)/files.f --top mpd_tb $(PROBE_ARGS) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+flush-probe: $(PROBE_DIR)/verilator.log $(PROBE_DIR)/team.log
+	python3 scripts/flush_probe.py compare $(PROBE_DIR)/verilator.log $(PROBE_DIR)/team.log
+
+flush-probe-bad: $(PROBE_DIR)/verilator.log $(PROBE_DIR)/team.log
+	awk '/^FLUSH_POLL / && !dropped { dropped = 1; next } { print }' $(PROBE_DIR)/verilator.log > $(PROBE_DIR)/dropped.log
+	@if python3 scripts/flush_probe.py compare $(PROBE_DIR)/dropped.log $(PROBE_DIR)/team.log; then \
+	    echo "flush-probe passed a trace with a poll dropped"; exit 1; fi
+	@echo "flush-probe rejects the trace with a poll dropped"
+
+# ============================================================================
 # Release 1.1 layout
 # ============================================================================
 
