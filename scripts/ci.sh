@@ -19,11 +19,12 @@ step() {
     if "$@" > "$log" 2>&1; then
         echo "PASS $name ($(( $(date +%s) - start )) s)"
         passed=$((passed + 1))
-    else
-        echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
-        failed=$((failed + 1))
+        return 0
     fi
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+    failed=$((failed + 1))
+    return 1
 }
 
 # A sign-off run passes on exit 0 (PASS, OPEN or PARTIAL) and fails on FAIL
@@ -44,10 +45,16 @@ signoff run signoff/mpd.toml --only lock,design,bench \
     --out "$CI_DIR/signoff-1.0-bench" > "$CI_DIR/signoff-1.0-bench.log" 2>&1 &
 bench_1_0_job=$!
 
-# Release 1.2 runs the same patched copy at its own period.
+# Release 1.2 runs the same patched copy at its own period, and release 1.3
+# the copy with its clock gates.
 signoff run signoff/mpd_fast.toml --only lock,design,bench,coverage,mutants \
     --out "$CI_DIR/signoff-1.2-function" > "$CI_DIR/signoff-1.2-function.log" 2>&1 &
 function_1_2_job=$!
+
+step lp-src make lp-src
+signoff run signoff/mpd_lp.toml --only lock,design,bench,coverage,mutants \
+    --out "$CI_DIR/signoff-1.3-function" > "$CI_DIR/signoff-1.3-function.log" 2>&1 &
+function_1_3_job=$!
 
 # ============================================================================
 # Release 1.2 flow, in the background beside release 1.0
@@ -62,7 +69,6 @@ function_1_2_job=$!
     step fast-check-floorplan make fast-check-floorplan
     step fast-early signoff run signoff/mpd_fast.toml --early build/fast/flow/4_place.def \
         --out "$CI_DIR/signoff-1.2-early"
-    step fast-frozen signoff run signoff/mpd_fast.toml --only frozen --out "$CI_DIR/signoff-1.2-frozen"
     step fast-flow-gate make fast-flow-gate
     step fast-equiv make fast-equiv
     step fast-scan-sim make fast-scan-sim SCAN_DB=build/fast/flow/final.odb
@@ -72,10 +78,30 @@ function_1_2_job=$!
 fast_job=$!
 
 # ============================================================================
+# Release 1.3 flow, in the background beside release 1.0
+# ============================================================================
+
+(
+    passed=0
+    failed=0
+    step lp-flow make lp-final
+    step lp-check-floorplan make lp-check-floorplan
+    step lp-early signoff run signoff/mpd_lp.toml --early build/lp/flow/4_place.def \
+        --out "$CI_DIR/signoff-1.3-early"
+    step lp-flow-gate make lp-flow-gate
+    step lp-equiv make lp-equiv
+    step lp-scan-sim make lp-scan-sim SCAN_DB=build/lp/flow/final.odb
+    step lp-xcheck make lp-xcheck
+    echo "$passed $failed" > "$CI_DIR/lp.counts"
+) > "$CI_DIR/lp.log" 2>&1 &
+lp_job=$!
+
+# ============================================================================
 # Release 1.0 flow at full size through detailed routing
 # ============================================================================
 
 step flow make final
+flow_1_0=$?
 step picture make picture
 step check-floorplan make check-floorplan
 step early signoff run signoff/mpd.toml --early build/flow/4_place.def
@@ -117,18 +143,44 @@ job_result() {
 job_result signoff-function "$function_job" "$CI_DIR/signoff-function.log"
 job_result signoff-1.0-bench "$bench_1_0_job" "$CI_DIR/signoff-1.0-bench.log"
 job_result signoff-1.2-function "$function_1_2_job" "$CI_DIR/signoff-1.2-function.log"
+job_result signoff-1.3-function "$function_1_3_job" "$CI_DIR/signoff-1.3-function.log"
 
-# The grade's own steps, with their counts
-wait "$fast_job"
-cat "$CI_DIR/fast.log"
-if [ -s "$CI_DIR/fast.counts" ]; then
-    read -r fast_passed fast_failed < "$CI_DIR/fast.counts"
-    passed=$((passed + fast_passed))
-    failed=$((failed + fast_failed))
-else
-    echo "FAIL fast: the grade's steps left no counts"
-    failed=$((failed + 1))
-fi
+# The steps of releases 1.2 and 1.3, with their counts
+# lane_counts NAME PID
+lane_counts() {
+    wait "$2"
+    cat "$CI_DIR/$1.log"
+    if [ -s "$CI_DIR/$1.counts" ]; then
+        read -r lane_passed lane_failed < "$CI_DIR/$1.counts"
+        passed=$((passed + lane_passed))
+        failed=$((failed + lane_failed))
+    else
+        echo "FAIL $1: the lane's steps left no counts"
+        failed=$((failed + 1))
+    fi
+}
+
+lane_counts fast "$fast_job"
+lane_counts lp "$lp_job"
+
+# ============================================================================
+# Outline and pins of releases 1.2 and 1.3
+# ============================================================================
+
+# Each frozen check compares a layout with the release 1.0 layout of this
+# run, so it runs only here, after the release 1.0 flow and both lanes have
+# ended. It fails without a release 1.0 layout of this run.
+# frozen_check CONFIG OUT
+frozen_check() {
+    if [ "$flow_1_0" -ne 0 ] || [ ! -s build/flow/final.def ]; then
+        echo "no release 1.0 layout of this run (build/flow/final.def) to compare with"
+        return 1
+    fi
+    signoff run "$1" --only frozen --out "$2"
+}
+
+step fast-frozen frozen_check signoff/mpd_fast.toml "$CI_DIR/signoff-1.2-frozen"
+step lp-frozen frozen_check signoff/mpd_lp.toml "$CI_DIR/signoff-1.3-frozen"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
