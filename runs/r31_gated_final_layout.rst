@@ -10,13 +10,17 @@ The final DEF has the digest b3f1c2d2227f90274a844c5753cf4d458bdd53bc531658a1513
 (sha256 of the whole file), and the layout holds 96,644 cells with
 14,323.5 µm² of logic.
 
-=============================  =============  ==============
+=============================  =============  ==================
 Stage                          core_clk WNS   Hold, worst
-=============================  =============  ==============
-Clock tree, after repair       flow report    -
+=============================  =============  ==================
+Placement (before repair)      -14.1 ps       -
+Clock tree, after repair       +34.2 ps       +0.2 ps (scan_clk)
 Detailed route (extracted)     +34.1 ps       -3.8 ps (shift FF)
 After the ECO (flow)           +34.2 ps       +8.3 ps (shift FF)
-=============================  =============  ==============
+=============================  =============  ==================
+
+The clock stage's hold repair took 4,412 cells (359.0 µm²), 649 of them in
+its shift pass.
 
 The ECO balanced the trees under scan_clk (qe_clk three cells added, apb_clk
 one given back), repaired hold at the 10 ps aim with 1,996 buffers, routed
