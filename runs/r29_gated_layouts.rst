@@ -4,8 +4,9 @@ r29 Release 1.3, first gated layouts and the gate size
 
 The first layouts of release 1.3 were built from the gated RTL (commit
 fc01dc4's files, before its schedule) with release 1.2's settings and
-schedule. Synthesis kept the 36 gates and gave 79,892 cells, 19,666.5 µm²
-with the macros (release 1.2: 79,570).
+schedule. Synthesis kept the 36 gates and gave 79,892 cells and
+19,666.5 µm² with the macros with ICGx3, and 79,624 cells and 19,670.8 µm²
+with ICGx8DC (release 1.2: 79,570).
 
 Layout A: the 3x gate
 =====================
