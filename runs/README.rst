@@ -47,6 +47,16 @@ r26a  first start of r26, stopped      sign-off   -           -         -       
 r26   release 1.2 whole sign-off,      sign-off   +56.9       0         +2.9        0         0      32,361     1fec15a
       clean checkout
 r27   release 1.2 release run          sign-off   +56.9       0         +2.9        0         0      32,361     1fec15a
+r28   release 1.2 rebuilt, power by    sign-off   +44.8       0         +8.7        0         0      32,361     b70dd89
+      class
+r29   release 1.3, first gated         route      +34.1       0         -2.3 shift  0         0      32,361     see text
+      layouts
+r30   release 1.3, shift clock         sign-off   +39.6       0         +9.5        0         0      32,361     see text
+      balance, RA offsets
+r31   release 1.3 layout, project      route      +34.2       0         +8.3 shift  0         0      32,361     3dba696
+      checks
+r32   flush run under sign-off's       bench      -           -         -           -         -      -          3dba696
+      simulator
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26 and r27 the setup and hold
@@ -66,7 +76,14 @@ electrical check (r23's figures are those of its attempt b, rebuilt from the
 files of 00efe34 with the top buffers left where placement put them).
 The first start of r26, named r26a, was stopped after its first checks:
 its clone stood where sign-off's lock check found no locked limits to
-compare, and that check gave N/A (record r26).
+compare, and that check gave N/A (record r26). r28's figures are the flow's
+final report of the rebuilt release 1.2 layout, whose sign-off power run
+gave r26's 210.68 mW. r29 and r31 give the flow's final report (r29 that of
+its layout B), r30 sign-off's slack check of its layout E, and r32 the
+flush poll probe of both simulators. r29 and r30 ran on working files
+between commits fc01dc4 and 3dba696, whose changes 3dba696 took in (its
+message and the records give them); r31 and r32 ran on the files of
+3dba696.
 
 Area is the core area of the layout, or the synthesized area with macros for
 a synthesis run. DRC is the router's marker count, and for r08 the count of
@@ -106,4 +123,9 @@ diagnosis, the fix and the figures before and after.
 - ``r25_grade_whole_signoff.rst``
 - ``r26_grade_signoff.rst``
 - ``r27_grade_release.rst``
+- ``r28_power_classes.rst``
+- ``r29_gated_layouts.rst``
+- ``r30_shift_balance.rst``
+- ``r31_gated_final_layout.rst``
+- ``r32_flush_probe.rst``
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
