@@ -59,3 +59,23 @@ mpd_fast,setup_slack_ns,0.056943
 mpd_fast,synth_cells,79550
 mpd_fast,timed_endpoints,80040
 mpd_fast,wire_length_um,825389
+mpd_lp,bench_beats_per_kcycle,1000
+mpd_lp,bench_contexts_open_max,56
+mpd_lp,bench_cycles,15724
+mpd_lp,bench_latency_ns,10.115
+mpd_lp,bench_open_contexts,49
+mpd_lp,bench_window_end_ns,12789
+mpd_lp,bench_window_start_ns,3881
+mpd_lp,cell_area_um2,14323.5
+mpd_lp,core_area_um2,32360.6
+mpd_lp,die_area_um2,33965.6
+mpd_lp,excepted_endpoints,267
+mpd_lp,exceptions,17
+mpd_lp,hold_slack_ns,0.009492
+mpd_lp,max_delays_ns,6.669
+mpd_lp,period_ns,0.869
+mpd_lp,power_mw,143.131
+mpd_lp,setup_slack_ns,0.039582
+mpd_lp,synth_cells,79604
+mpd_lp,timed_endpoints,80112
+mpd_lp,wire_length_um,801863
