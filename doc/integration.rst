@@ -494,3 +494,48 @@ sq_out     hold   FF      +40.6       +57.1               r24
 apb_out    setup  SS      +2,192.5    +2,204.3            r24
 apb_out    hold   FF      +37.2       +42.8               r24
 =========  =====  ======  ==========  ==================  ===
+
+
+12 Release 1.3
+==============
+
+Release 1.3 is release 1.2's function and period with a clock gate on every
+macro clock pin (mpd Specification, section 18). For the chip it is the
+same block as release 1.2: the die of section 1, the pins of release 1.0
+shape for shape, the keep-outs of section 8, the clocks, resets, scan ports
+and port budgets of release 1.2, and an abstract equal to theirs pin for
+pin. Sign-off's frozen check found pins, pin order and outline equal to
+those of the rebuilt release 1.0 layout. The gates are inside the block and
+need nothing from the chip: scan_en holds them open in shift mode, as it
+already selects the scan inputs, and test_mode and the test clocks work as
+in section 6. Its views are committed under handoff/1.3.
+
+The block of release 1.3 draws 143.1 mW on the sustained workload at the
+typical corner (r33), against 210.7 mW for release 1.2, since the 36 macro
+clock pins now switch only in cycles with an access (46.1 mW against
+113.3 mW). Leakage is unchanged at 2.71 mW. Static IR drop is 1.66%
+(11.6 mV) on VDD and 1.10% (7.7 mV) on VSS, within the block's 3% share,
+computed as in section 7 with each rail fed over its M9 pin shapes.
+
+The hand-off check timed each output group in an empty top from the views
+and flat on the layout of r31, which r33 rebuilt to the same final DEF, and
+the following table gives the worst slack by corner. "Flat as signed off"
+counts from the reference register, as the block's own sign-off does, and
+the difference to the views is the margin that an output loses at chip
+level, up to 48.6 ps (tlp_out setup at SS).
+
+=========  =====  ======  ==========  ==================  ===
+Group      Check  Corner  Views (ps)  Flat as signed off  Run
+=========  =====  ======  ==========  ==================  ===
+tlp_out    setup  SS      +91.6       +140.2              r31
+tlp_out    hold   FF      +78.1       +104.2              r31
+sq_out     setup  SS      +53.2       +86.8               r31
+sq_out     hold   FF      +38.6       +55.5               r31
+apb_out    setup  SS      +2,165.3    +2,177.6            r31
+apb_out    hold   FF      +51.4       +57.1               r31
+=========  =====  ======  ==========  ==================  ===
+
+Against release 1.2 the outputs have less setup margin at SS in the views
+(tlp_out 84 ps less, sq_out 24 ps less) and tlp_out more hold margin at FF
+(42 ps more). The path of tlp_ready was not traced for the cause. Every
+output keeps at least +53 ps of setup and +38 ps of hold in the views.

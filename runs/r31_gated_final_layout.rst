@@ -33,7 +33,7 @@ Project checks
 
 - clock report: insertion 347.7 ps (core_clk) and 287.0 ps (qe_clk) at SS,
   skew 7.8, 4.6 and 0.8 ps at SS and 11.6, 4.8 and 1.3 ps at FF; every macro
-  group within 16 ps of its offset at SS and FF (PT -98.8, IT -96.0,
+  group within 12 ps of its offset at SS and FF (PT -98.8, IT -96.0,
   RA write -84.0, RA read -84.5, SB write -88.0, SB read -101.4 ps at SS);
   port registers within 5.8 ps of the mean; hold buffers 4.74% of
   standard-cell area (8,311 cells, 679.0 µm²); SLVT 0.68% (662 of 96,644
