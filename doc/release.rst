@@ -304,7 +304,8 @@ the checkout.
 
 Release 1.2 is the function of release 1.1 with core_clk at 869 ps
 (1.15 GHz), synthesized and laid out again in the die and pins of release
-1.0 (mpd Specification, section 17). Its RTL and bench are release 1.1's
+1.0 (mpd Specification, section 17). It is superseded by release 1.3
+(section 4) and still rebuilds with ``make signoff-1.2``. Its RTL and bench are release 1.1's
 (rtl/ with the patches of eco/), and its limits are those of
 signoff/mpd_fast.limits.toml. qe_clk, apb_clk, scan_clk and every port
 budget in picoseconds are unchanged. The outline, the pins shape for shape,
@@ -395,3 +396,124 @@ checkout, runs the whole sign-off of signoff/mpd_fast.toml and every project
 check on release 1.2's database, and fails if any failed; it took about 50
 minutes at eight threads (r26). ``signoff run signoff/mpd_fast.toml
 --release`` then judges the release bars on the same build.
+
+
+4 Release 1.3
+=============
+
+4.1 Change
+----------
+
+Release 1.3 is the function of release 1.1 at core_clk 869 ps (1.15 GHz),
+as release 1.2, with a clock gate on each of the 36 macro clock pins (mpd
+Specification, section 18). Each gate sits in its macro's wrapper, is
+opened by the enable of its own port (ce, wen or ren) and held open by
+scan_en in shift mode, so every macro sees exactly the clock edges of the
+cycles in which it is accessed. The gates are a patch of their own,
+lp/gating.patch, applied after the patches of release 1.1, and nothing else
+in the RTL, the bench or the model changes. The limits are those of
+signoff/mpd_fast.limits.toml, the outline, pins, layers and pin order are
+release 1.0's, and placement, clock trees, hold buffers and Vt mix are the
+release's own (runs r29 to r31). Release 1.3 takes the place of release 1.2
+as the 1.15 GHz part. Release 1.2 is superseded and still rebuilds
+(``make signoff-1.2``).
+
+The layout differs from release 1.2's in three ways, each found on a layout
+of the release. The gate is ICGx8DC, the only size that drives a macro clock
+pin within the schedule's tolerance (r29). The RA write and RA read groups
+are scheduled at -85 ps at SS, what their gated branches build inside the
+insertion cap (r30). The ECO stage balances the three trees under scan_clk
+again on extracted wires, which removed the cause of release 1.2's thin
+shift hold on the sq_* outputs and let the ECO's hold aim return to 10 ps
+(r30).
+
+4.2 Sign-off
+------------
+
+Release 1.3 is commit 72e1427. The runs that signed it off are given in the
+following table, both on that commit. The commits after it change documents
+and the record of r33 (runs/signoff.csv) only.
+
+=====  =======  ===========================================  ===============
+Run    Commit   Command                                      Verdict
+=====  =======  ===========================================  ===============
+r33    72e1427  make signoff-1.3 SIGNOFF_FLAGS=--record,     SIGNOFF PASS,
+                from a clean checkout                        31 checks;
+                                                             project checks
+                                                             all passed
+r34    72e1427  signoff run signoff/mpd_lp.toml              SIGNOFF PASS,
+                --release, on the build of r33              32 checks, 17
+                                                             faults, record
+                                                             matched
+=====  =======  ===========================================  ===============
+
+signoff/mpd_lp.toml includes the locked limits of the 1.15 GHz part, takes
+the bench and function keys of release 1.1 with the gating patch applied,
+holds pins, pin order and outline in its [frozen] table against the
+rebuilt release 1.0 layout, compares handoff/1.3 by its rebuilt check and
+carries the power target of 179.0 mW as a goal. A release run plants all
+17 project faults: the 15 of release 1.0, the one of release 1.1 and one of
+release 1.3, whose write gate of the reassembly register files opens on the
+read enable.
+
+4.3 Targets
+-----------
+
+The targets are given in the following table with the figures of release
+1.3 and release 1.2. Slack, drop and power of release 1.3 are sign-off's
+figures of r33, and the clock figures come from the project's clock report
+in r33, on the same build.
+
+=============================  =====================  ==================  ==================
+Target                         Limit                  Release 1.3         Release 1.2
+=============================  =====================  ==================  ==================
+Power on the workload at TT    179.0 mW               143.1 mW            210.7 mW
+core_clk period                -                      869 ps              869 ps
+Die area (outline goal)        33,966 µm²             33,966 µm²          33,966 µm²
+Throughput                     1000 beats/kcycle      1000                1000
+Setup at SS with 5% OCV        0 ps                   +39.6 ps func       +56.9 ps func
+Hold at SS, TT and FF          0 ps                   +9.5 ps (func and   +2.9 ps (shift,
+                                                      shift, FF)          SS)
+Insertion, core_clk, qe_clk    380 ps                 347.7, 287.0 ps     359.7, 276.6 ps
+Skew, unscheduled registers    60 ps                  7.8, 4.6, 0.8 ps    7.1, 2.6, 0.8 ps
+Hold buffers                   under 7% of cell area  4.74%               3.79%
+SLVT share                     35% of cells           0.68%               0.68%
+Starting utilization           66%                    66.03%              66.04%
+Worst slew                     320 ps                 232.8 ps            242.1 ps
+Static IR drop per rail        3%                     1.66% VDD, 1.10%    2.59% VDD, 1.72%
+                                                      VSS                 VSS
+=============================  =====================  ==================  ==================
+
+The runs' records compare the two releases in more detail (Release 1.2
+against release 1.3), with the power of each class.
+
+4.4 Hand-off
+------------
+
+``make lp-handoff`` builds the views of section 2.4 from release 1.3's
+database into build/lp/handoff, with the constraints of its period. The
+abstract and the three timing models are committed under handoff/1.3 and
+compared by the check rebuilt of signoff/mpd_lp.toml; the abstract equals
+those of releases 1.0 to 1.2 pin for pin. The integration notes give the
+power, IR drop and chip-level output margins (mpd Integration Notes,
+section 12).
+
+4.5 Known limitations
+---------------------
+
+Those of release 1.1 (section 1.6) hold, since the function and bench are
+the same. Mutants 18 and 20 of the draw on the gated RTL survive, the flop
+banks are not gated, the ECO's 10 ps hold aim adds hold buffers that no
+path needs, and the port registers stay at their tree's mean. The README
+lists these with the rest.
+
+4.6 Rebuilding
+--------------
+
+``make signoff-1.3`` rebuilds release 1.0 and release 1.3 from a clean
+checkout, runs the whole sign-off of signoff/mpd_lp.toml and every project
+check on release 1.3's database, and fails if any failed; it took about 48
+minutes at eight threads (r33). ``signoff run signoff/mpd_lp.toml
+--release`` then judges the release bars on the same build. ``make
+signoff`` does the same for releases 1.1 and 1.3 together, and ``make
+signoff-1.2`` still rebuilds the superseded release 1.2.

@@ -59,9 +59,10 @@ r32   flush run under sign-off's       bench      -           -         -       
       simulator
 r33   release 1.3 whole sign-off,      sign-off   +39.6       0         +9.5        0         0      32,361     72e1427
       clean checkout
+r34   release 1.3 release run          sign-off   +39.6       0         +9.5        0         0      32,361     72e1427
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27 and r33 the setup and hold
+For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33 and r34 the setup and hold
 columns give the worst slack of all clocks, modes and corners in the run's
 report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
@@ -131,5 +132,6 @@ diagnosis, the fix and the figures before and after.
 - ``r31_gated_final_layout.rst``
 - ``r32_flush_probe.rst``
 - ``r33_gated_signoff.rst``
+- ``r34_gated_release.rst``
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
 - ``release_1_2_vs_1_3.rst``, release 1.2 against release 1.3
