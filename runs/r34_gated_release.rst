@@ -54,3 +54,7 @@ design, bench, coverage and mutants), its flow through detailed routing,
 early sign-off, floorplan check, flow gate, equivalence, scan shift, reset
 check and frozen check. Its mutant run named survivors 0, 18, 20 and 106,
 as r33 did.
+
+A fresh clone of commit 9b9c4f4, the records and documents of release 1.3
+added, ran ``.ci/run`` again with an empty HOME: 37 steps passed and none
+failed in 26 minutes.
