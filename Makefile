@@ -383,7 +383,7 @@ hold-buffers:
 # Clock-gate enables
 # ============================================================================
 
-.PHONY: gate-enables
+.PHONY: gate-enables gate-enables-bad
 
 ENABLE_DIR ?= build/enables
 
@@ -399,6 +399,17 @@ gate-enables:
 	        { tail -n 20 $(ENABLE_DIR)/$$session.log; exit 1; }; \
 	    cat $(ENABLE_DIR)/$$session.txt; echo; \
 	done
+
+# The script must stop when a group's gates have no pin of the name it
+# asks for, rather than report a group without gates.
+gate-enables-bad:
+	@test -f $(FLOW_BUILD)/final.odb || { echo "gate-enables-bad: no $(FLOW_BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(ENABLE_DIR)
+	@if GATE_CORNER=ss GATE_MODE=func GATE_PIN=ENB GATE_OUT=$(ENABLE_DIR)/bad.txt \
+	    $(PNR) $(PNR_FLAGS) scripts/gate_enables.tcl > $(ENABLE_DIR)/bad.log 2>&1; then \
+	    echo "gate-enables passed with a pin name that no gate has"; exit 1; fi
+	@grep -m 1 "no clock gate of PT" $(ENABLE_DIR)/bad.log || { tail -n 20 $(ENABLE_DIR)/bad.log; exit 1; }
+	@echo "gate-enables rejects a pin name that no gate has"
 
 # ============================================================================
 # Flow gate

@@ -52,13 +52,14 @@ set limit_misses [limit_violations]
 
 # The clock stage meets the trees under scan_clk on placement estimates.
 # Each tree's mean under scan_clk is measured again here on extracted
-# wires, and a tree that lies ahead of the core_clk tree by more than the
-# tolerance at either corner gets delay cells in front of its test clock
-# mux, where only scan_clk passes them.
+# wires. A tree that lies more than the tolerance from the core_clk tree at
+# either corner is moved towards it in front of its test clock mux, where
+# only scan_clk passes: an early tree gets delay cells, and a late one gives
+# back delay cells of the clock stage.
 set shift_clocks    {core_clk qe_clk apb_clk}
 set shift_tolerance 3.0
 set shift_limit     12
-set shift_late      {}
+set shift_apart      {}
 
 # The test clock mux of a clock is the one cell on its port.
 proc shift_mux {clock} {
@@ -98,7 +99,7 @@ if {$eco_shift_balance} {
         }
         set gap [lmap mean [lindex [dict get $shift_base $clock] 0] goal $shift_target {expr {abs($goal - $mean)}}]
         if {[tcl::mathfunc::max {*}$gap] > $shift_tolerance} {
-            dict set shift_late $clock [shift_mux $clock]
+            dict set shift_apart $clock [shift_mux $clock]
         }
     }
 }
@@ -113,7 +114,7 @@ puts $report [format "%-24s %10d" "slew and load misses" $limit_misses]
 # A design with nothing to repair passes through unchanged, so that the
 # stage costs nothing and the routed database is the one that goes on.
 if {![dict size $marker_nets] && !$limit_misses && $setup >= $setup_margin && $hold >= $hold_floor &&
-        ![dict size $shift_late]} {
+        ![dict size $shift_apart]} {
     puts $report ""
     puts $report "Nothing to repair: the routed database passes through unchanged."
     close $report
@@ -179,7 +180,7 @@ proc shift_miss {clock} {
     return $worst
 }
 
-dict for {clock mux} $shift_late {
+dict for {clock mux} $shift_apart {
     set miss [shift_miss $clock]
     set added {}
     set removed {}
@@ -232,7 +233,7 @@ dict for {clock mux} $shift_late {
     puts [format "eco: shift delay %-10s %d cells added, %d removed, %.1f ps from %s" $clock [llength $added] \
         [llength $removed] $miss $shift_reference]
 }
-if {[dict size $shift_late]} {
+if {[dict size $shift_apart]} {
     lassign [design_slacks] setup hold
 }
 

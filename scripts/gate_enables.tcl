@@ -26,18 +26,22 @@ set groups {
     {SB read}    *u_sb_ram_*.u_rclk_gate.u_gate
 }
 
+# The netlist is flat, so each gate's full name matches its pattern as it
+# stands. GATE_PIN names another enable pin for the check of the script.
+set enable_pin ENA
+if {[info exists ::env(GATE_PIN)]} {
+    set enable_pin $::env(GATE_PIN)
+}
+
 set out [open $::env(GATE_OUT) w]
 puts $out [format "Clock-gate enables at %s in %s mode, extracted wires, worst slack of the group (ps)" $corner $mode]
 puts $out ""
 puts $out [format "%-10s %5s %10s %10s  %s" group gates setup hold "worst setup start"]
 set found 0
 foreach {group pattern} $groups {
-    set pins [get_pins -quiet -hierarchical $pattern/ENA]
+    set pins [get_pins -quiet $pattern/$enable_pin]
     if {![llength $pins]} {
-        set pins [get_pins -quiet $pattern/ENA]
-    }
-    if {![llength $pins]} {
-        error "no clock gate of $group ($pattern)"
+        error "no clock gate of $group ($pattern/$enable_pin)"
     }
     incr found [llength $pins]
     set result {}
