@@ -87,15 +87,15 @@
       "+test=basic",
       "+test=split",
       "+test=order",
-      "+test=drops +zero_length",
+      "+test=drops +then=zero_length,page_clear",
       "+test=flush",
       "+test=stall",
       "+test=toggle",
       "+test=table",
-      "+test=resets",
+      "+test=resets +then=full_buffer_reset",
       "+test=workload",
-      "+test=open_rate",
-      "+test=late_splice"
+      "+test=open_rate +then=test_mode",
+      "+test=late_splice +then=overload_flag"
     ],
     "timescale": "1ns/1ps"
   },

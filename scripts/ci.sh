@@ -92,6 +92,7 @@ fast_job=$!
     step lp-equiv make lp-equiv
     step lp-scan-sim make lp-scan-sim SCAN_DB=build/lp/flow/final.odb
     step lp-xcheck make lp-xcheck
+    step lp-gate-enables-bad make lp-gate-enables-bad
     echo "$passed $failed" > "$CI_DIR/lp.counts"
 ) > "$CI_DIR/lp.log" 2>&1 &
 lp_job=$!

@@ -291,3 +291,33 @@ built = "build/eco/handoff/mpd_*.lib"
 [[fault]]
 patch = "tests/faults/eco_zero_length_malformed.patch"
 fails = "bench"
+
+# A zero-length write that hits its context and restarts the timeout count
+[[fault]]
+patch = "tests/faults/eco_zero_length_restart.patch"
+fails = "bench"
+
+# A timeout flush that waits in the cycle of a zero-length write
+[[fault]]
+patch = "tests/faults/eco_zero_length_flush_wait.patch"
+fails = "bench"
+
+# A zero-length write that restarts the OVERLOAD flag
+[[fault]]
+patch = "tests/faults/eco_zero_length_flag.patch"
+fails = "bench"
+
+# A zero-length write taken by a discard entry of its line
+[[fault]]
+patch = "tests/faults/eco_zero_length_discard.patch"
+fails = "bench"
+
+# A zero-length drop held for eight cycles that swallows a table token
+[[fault]]
+patch = "tests/faults/eco_zero_length_token.patch"
+fails = "bench"
+
+# The overload list's page compare with bit 0 of the written page inverted
+[[fault]]
+patch = "tests/faults/eco_overload_page_compare.patch"
+fails = "bench"
