@@ -260,3 +260,44 @@ L5   The plan gave 28 macro clock pins for 36, no    low       Corrected: 36 pin
      and a schedule file copied from release 1.2,              schedule of the release's own layout, and the       bench (make lp-bench)
      and no bench run of the gated RTL was seen.               bench run on the gated RTL and netlists.
 ===  ==============================================  ========  ==================================================  ==========================
+
+5 Bench closure of releases 1.1 and 1.3
+=======================================
+
+The bench had carried listed gaps since release 1.0, while it was locked for
+the speed and power releases. Each gap was worked from the RTL and the
+specification to a bench step that checks its exact outcome at the ports, or
+to a written reason that no port sequence reaches it. The design was not
+changed. The items are listed in the following table.
+
+===  ==============================================  ==================================================  ==========================
+ID   Gap                                             Outcome                                             Test or run
+===  ==============================================  ==================================================  ==========================
+B1   Survivor 20 (test_mode stuck at 0 at the qe     Capture mode is legal (interface section 1.3,       +test=open_rate
+     test clock mux) and the second draw's scan      specification 18.5). The step runs it with the      +then=test_mode, r35
+     clock inverted at the core_clk mux: no run      functional clock ports on clocks of their own.
+     set test_mode.
+B2   Survivors 0, 106 and 18                         No port sequence shows them: an unused table read,  r35
+                                                     a term that the entry select already implies, and
+                                                     a write half a cycle early to a row that no read
+                                                     samples at that edge. They stay listed.
+B3   The OVERLOAD flag was never set on purpose      The flag is set after a reset by a ninth overload   +test=late_splice
+     (second draw survivors 2 and 30)                flush, and ACTIVE is read around its clear at the   +then=overload_flag, r36
+                                                     second discard tick after the last restart.
+B4   SB write enable held high shows only at a full  A full buffer goes through a qe reset alone.        +test=resets
+     buffer through a qe reset (second draw                                                              +then=full_buffer_reset,
+     survivor 19 on release 1.1)                                                                         r36
+B5   The zero-length steps timed the flush to one    The flush cycle is found by a race of the second    +then=zero_length behind
+     register poll, and four cases were missing      half and must not move with zero-length writes;     drops, five zero-length
+                                                     zero-length writes to a discard line, under the     faults, r35
+                                                     OVERLOAD flag, in the flush cycle and around a
+                                                     page write were added.
+B6   No step showed the page compare of the          Writes of the listed line's page clear its lines,   +then=page_clear behind
+     overload-list clear                             and pages one index bit away keep theirs.           drops, fault
+                                                                                                         overload_page_compare
+B7   The flush run drew different late pieces in     Two draws sat in the arguments of one call; they    make flush-probe, r35
+     the two simulators from one seed                are now separate statements, and both simulators
+                                                     draw 40 and 33.
+B8   The wait_flushed loop ended on break            It ends on a flag in the bench of the current       make flush-probe, r35
+                                                     releases; release 1.0's bench keeps its loop.
+===  ==============================================  ==================================================  ==========================

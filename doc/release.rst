@@ -119,10 +119,10 @@ adds the following.
 - The worst setup path runs through new cells of the ECO to a page entry
   select (+29.2 ps at SS, against +46.8 ps in release 1.0), since the new
   cells stand where space was left, up to 12.5 µm from their neighbours.
-- The zero-length steps of the bench time the timeout flush to one register
-  poll, about 40 core cycles, and send no zero-length write to a listed
-  line, under the OVERLOAD flag, in the cycle of a flush or beside a table
-  write in flight.
+- Until commit 422a9b4 the zero-length steps of the bench timed the timeout
+  flush to one register poll, about 40 core cycles, and sent no zero-length
+  write to a listed line, under the OVERLOAD flag, in the cycle of a flush
+  or beside a table write in flight. Section 5 closes this.
 
 1.7 Rebuilding
 --------------
@@ -502,7 +502,9 @@ section 12).
 ---------------------
 
 Those of release 1.1 (section 1.6) hold, since the function and bench are
-the same. Mutants 18 and 20 of the draw on the gated RTL survive, the flop
+the same. Mutants 18 and 20 of the draw on the gated RTL survived at this
+release; the bench closure of section 5 answers 20 and shows 18 to be out of
+reach of the ports. The flop
 banks are not gated, the ECO's 10 ps hold aim adds hold buffers that no
 path needs, and the port registers stay at their tree's mean. The README
 lists these with the rest.
@@ -517,3 +519,466 @@ minutes at eight threads (r33). ``signoff run signoff/mpd_lp.toml
 --release`` then judges the release bars on the same build. ``make
 signoff`` does the same for releases 1.1 and 1.3 together, and ``make
 signoff-1.2`` still rebuilds the superseded release 1.2.
+
+5 Bench closure of releases 1.1 and 1.3
+=======================================
+
+5.1 Change
+----------
+
+The bench of releases 1.1 and 1.3 closes the gaps it had carried since
+release 1.0 (mpd Design Review, section 5). Commit 422a9b4 changes the
+bench, the bench entries of the design descriptions and the project faults,
+and nothing that makes a layout. The RTL and the model are those of the
+releases. Five steps ride behind existing runs, so that the bench keeps
+twelve runs: zero_length behind drops now finds the timeout flush to its
+cycle and adds zero-length writes to a discard line, under the OVERLOAD
+flag, in the flush cycle and around a page write; page_clear shows the page
+compare of the overload-list clear; overload_flag sets and clears the flag;
+full_buffer_reset takes a full buffer through a qe reset; test_mode runs
+capture with every register on scan_clk (tb/README.rst, section 8).
+
+Twelve project faults were added, six to each configuration: five for the
+zero-length steps and one for the page compare. Releases 1.1 and 1.3 now
+plant 7 and 23 faults at their release runs.
+
+5.2 Mutants and coverage
+------------------------
+
+The counts of sign-off's mutant check are given in the following table for
+the default draw and a second draw with seed 2, against the bars of 26 of
+30 over all modules and 14 of 20 in control logic (run records r35 and
+r36).
+
+==========================  ==================  ==================
+Draw                        Release 1.1         Release 1.3
+==========================  ==================  ==================
+default, bench of 6873768   29 of 30, 19 of 20  27 of 30, 19 of 20
+default, bench of 422a9b4   29 of 30, 20 of 20  28 of 30, 19 of 20
+seed 2, bench of 6873768    26 of 30, 20 of 20  25 of 30, 20 of 20
+seed 2, bench of 422a9b4    29 of 30, 20 of 20  28 of 30, 20 of 20
+==========================  ==================  ==================
+
+The survivors of the new bench are 0 and 18 and 106 in control logic on
+release 1.3's default draw, 0 on release 1.1's, and the lane rotation bit
+(both releases) and the gated SB write enable (release 1.3) on the second
+draw. No port sequence reaches any of them (r35, r36). Coverage rose from
+97.11% to 97.52% of lines and from 97.77% to 98.09% of branches on both
+releases.
+
+5.3 Sign-off
+------------
+
+{{SIGNOFF_TABLE}}
+
+6 Release history
+=================
+
+This section holds the project README as it stood at release 1.3 (commit
+6873768): the layouts of every release, their sign-off runs, the RTL freeze,
+the targets of releases 1.1, 1.2 and 1.3 and the open items of that time.
+The figures of the current releases after the bench closure are those of
+section 5.
+
+6.1 Layouts
+-----------
+
+.. image:: layout.png
+   :width: 400
+   :alt: placed layout of mpd
+
+.. image:: layout_routed.png
+   :width: 400
+   :alt: routed layout of mpd
+
+The pictures are the placed and the routed layout of run r16, the clean
+rebuild of commit 7decc1f, whose layout release 1.1 keeps but for the 51
+cells that its ECO adds and the 27 it removes in the ingress and the lookup
+(run r19): the page and interface tables in three columns
+below the north-west edge, the reassembly RAM in two columns at the
+centre-east and the submission buffer in columns at the east edge, with the
+logic between them. ``make doc-picture`` and ``make doc-picture-routed``
+renew them.
+
+.. image:: layout_1_2.png
+   :width: 400
+   :alt: placed layout of release 1.2
+
+.. image:: layout_routed_1_2.png
+   :width: 400
+   :alt: routed layout of release 1.2
+
+These two are the placed and routed layout of release 1.2 (run r24, the
+files of commit 00efe34): the same die, pins and macro columns, with the
+logic placed afresh from the netlist synthesized at 869 ps. ``make
+fast-doc-picture`` and ``make fast-doc-picture-routed`` renew them.
+
+.. image:: layout_1_3.png
+   :width: 400
+   :alt: placed layout of release 1.3
+
+.. image:: layout_routed_1_3.png
+   :width: 400
+   :alt: routed layout of release 1.3
+
+The last two are the placed and routed layout of release 1.3 (run r31, the
+files of commit 3dba696, rebuilt to the same final DEF by r33): the macro
+columns of the others, each macro's clock gates beside its clock pin. ``make
+lp-doc-picture`` and ``make lp-doc-picture-routed`` renew them.
+
+6.2 Sign-off runs
+-----------------
+
+
+Two releases are current and both are signed off: release 1.1 at 1.05 GHz
+and release 1.3 at 1.15 GHz. Release 1.2, signed off at 1.15 GHz without
+clock gates, is superseded by release 1.3 and still rebuilds.
+
+Release 1.3 (mpd Release Notes, section 4) is release 1.2's function and
+period with a clock gate on each of the 36 macro clock pins, opened by the
+pin's own enable (specification section 18). ``make signoff-1.3
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 72e1427 (run r33)
+rebuilt release 1.0 and release 1.3 and gave **SIGNOFF PASS** on
+``signoff/mpd_lp.toml`` with 31 checks passed and none failed, in both modes
+at SS, TT and FF with the clock-gating checks, and every project check
+passed after it on release 1.3's database (clock report, floorplan check,
+flow gate, equivalence, reset check, hand-off check, scan shift). The release run
+``signoff run signoff/mpd_lp.toml --release`` on the same build (r34) gave
+**SIGNOFF PASS** at the release bars, with 32 checks passed, all 17 project
+faults of releases 1.0, 1.1 and 1.3 caught and the 22 recorded figures of
+r33 matched.
+The workload draws 143.1 mW at TT, 32% below release 1.2's 210.7 mW and
+under the 179.0 mW goal. Worst setup is +39.6 ps (func, SS) and worst hold
++9.5 ps (func and shift, FF); the shift hold of the sq_* outputs, release
+1.2's thin case, was traced to the trees meeting unbalanced under scan_clk
+once routed and mended there (run record r30). Static IR drop is 1.66% on
+VDD and 1.10% on VSS. signoff/pending holds no row. The commits after
+72e1427 change documents and the record of r33 (runs/signoff.csv) only.
+The records are runs/r28 to r34, and the comparison with release 1.2 is
+runs/release_1_2_vs_1_3.rst.
+
+Release 1.1 (mpd Release Notes, section 1) is release 1.0 with a
+functional ECO that lets a legal zero-length write through the checks
+(design review R19). ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit af1525c (run r19) rebuilt release 1.0, applied the ECO
+and gave **SIGNOFF PASS** on ``signoff/mpd_eco.toml`` with 31 checks passed
+and none failed, in both modes at SS, TT and FF, and every project check
+passed after it on the ECO's database. The release run ``signoff run
+signoff/mpd_eco.toml --release`` on the same build (r20) gave **SIGNOFF
+PASS** at the release bars, with 32 checks passed, the project fault of the
+ECO caught and the record of r19 matched. The
+ECO added 51 cells and removed 27, moved none and routed 282 nets again,
+against bounds of 419 cells and 952 nets derived before its first run
+(r18), and its frozen check found pins, outline, placement and clock tree
+unchanged. Worst setup is +29.2 ps (func, SS, through the ECO's cells) and
+worst hold +8.6 ps, static IR drop 2.36% on VDD and 1.58% on VSS, and DRC, LVS, crossings, equivalence, gate-level simulation, coverage,
+mutants and the project fault are clean. signoff/pending holds no row. The
+commits after af1525c add releases 1.2 and 1.3 and leave the build of
+releases 1.0 and 1.1 as it was: both rebuild to the final DEF digests of r16
+and r19 at the flow of release 1.3 (run record r34), and their whole
+sign-off was not repeated.
+
+Release 1.0 (mpd Release Notes, section 2) is unchanged and rebuilds from
+the same checkout: ``make gds`` gives r16's layout, and ``make signoff-1.0``
+runs its own sign-off. It was signed off by r16 on commit 7decc1f (SIGNOFF
+PASS, 30 checks) and by the release run r17 on 59f19d4. Its whole sign-off
+was not repeated on af1525c, whose release 1.0 layout was rebuilt and found
+equal to r16's.
+
+Release 1.2, the 1.15 GHz speed grade (specification section 17), is the
+function of release 1.1 synthesized at 869 ps and laid out again in release
+1.0's die, with its pins copied shape for shape (mpd Release Notes, section
+3). It is superseded by release 1.3, and ``make signoff-1.2`` rebuilds it:
+its final DEF digest was unchanged by the flow changes of release 1.3 (run
+record r28 gives the digest). ``make signoff-1.2 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 1fec15a (run r26) rebuilt release 1.0 and release 1.2 and gave
+**SIGNOFF PASS** on ``signoff/mpd_fast.toml`` with 31 checks passed and none
+failed, in both modes at SS, TT and FF, and every project check passed after
+it on release 1.2's database (clock report, floorplan check, flow gate,
+equivalence, reset check, hand-off check, scan shift). The release run
+``signoff run signoff/mpd_fast.toml --release`` on the same build (r27) gave
+**SIGNOFF PASS** at the release bars, with 32 checks passed, all 16 project
+faults of releases 1.0 and 1.1 caught and the record of r26 matched. Worst
+setup is +56.9 ps (func, SS, in the merge loop) and worst hold +2.9 ps
+(shift, SS, at apb_paddr[4]); sign-off's frozen check found pins, pin order
+and outline equal to those of the rebuilt release 1.0 layout; static IR drop
+is 2.59% on VDD and 1.72% on VSS and power 210.7 mW on the workload at TT.
+signoff/pending holds no row. The commits after 1fec15a change documents
+and the record of r26 (runs/signoff.csv) only. The records are runs/r21 to
+r27, and the comparison with release 1.1 is runs/release_1_1_vs_1_2.rst.
+
+6.3 RTL freeze
+--------------
+
+
+The RTL was frozen at commit 9736f9a, with 80,205 cells. 66% starting
+utilization on a 1.5:1 rectangle gave it a core of 220.320 × 146.880 µm in a
+die of 224.640 × 151.200 µm (33,966 µm²) on the flow's grid, and that outline
+is kept for every later netlist (specification section 15.2) and locked as a
+goal. Two changes followed the freeze, each with its reason in run record r14: the
+overload rule that closes design review R17 (a failing test), and a level
+and a stage count of the submission read side that sq_ready only selects
+(the worst setup paths of r12 and of a trial layout). The netlist of the
+release 1.0 has 83,128 standard cells (sign-off's synth_cells) and 20
+macros, and starts at 66.67% of the frozen core.
+
+6.4 Targets
+-----------
+
+
+The following table gives each target of the specification with the
+measured figure of release 1.1, the run that made it (records in ``runs/``)
+and the commit of that run. Release 1.0's figures are those of r16 (mpd
+Release Notes, section 2.3).
+
+=============================  =====================  =============================  =====  =======
+Target                         Limit                  Measured                       Run    Commit
+=============================  =====================  =============================  =====  =======
+Size                           about 80,000 cells     83,128 standard cells of       r19    af1525c
+                                                      release 1.0, 51 added and 27
+                                                      removed by the ECO; 84,037
+                                                      (synth_cells) in the patched
+                                                      RTL's own synthesis
+Die area (outline goal)        33,966 µm²             33,966 µm², 224.640 × 151.200  r20    af1525c
+Throughput                     1000 beats/kcycle      1000                           r20    af1525c
+Latency to the slot write      10 core cycles         8 by design; 10.70 ns port     r20    af1525c
+                                                      to port, against 13.52 ns
+Setup at SS with 5% OCV        0 ps                   +29.2 ps func, +5.31 ns shift  r20    af1525c
+Hold at SS, TT and FF          0 ps                   +8.6 ps worst (shift, FF);     r20    af1525c
+                                                      +8.9 ps func at FF
+Insertion, core_clk, qe_clk    380 ps                 352.2 ps and 276.7 ps at SS    r19    af1525c
+Skew of unscheduled registers  60 ps                  6.0, 2.3, 0.6 ps at SS;        r19    af1525c
+                                                      9.2 ps on core_clk at FF
+Scheduled offsets              120 ps from nominal,   -98.1 to -105.0 ps at SS and   r19    af1525c
+                               built within 20 ps     -52.4 to -60.1 ps at FF,
+                                                      against -100 and -57
+Hold buffers                   under 7% of cell area  4.55% (8,126 cells, 660 µm²)   r19    af1525c
+SLVT share                     35% of cells           0.17% (167 of 99,487)          r19    af1525c
+Starting utilization, aspect   66%, 1.5:1             66.67%, 1.500                  r19    af1525c
+Routing layers                 M1 to M7 signals,      M2 to M7 signals, M5 to M9     r19    af1525c
+                               M8 and M9 power        grid, 0 router markers
+Worst slew                     320 ps                 239.8 ps at SS                 r20    af1525c
+Static IR drop per rail        3%                     2.36% VDD, 1.58% VSS           r20    af1525c
+ECO, cells moved               0 (frozen layout)      0; 51 added (bound 419)        r20    af1525c
+ECO, nets routed again         952 (derived bound)    282                            r20    af1525c
+Sign-off, both modes, corners  SIGNOFF PASS           PASS, 31 checks                r19    af1525c
+Release bars                   nothing open           PASS, 32 checks, 1 fault       r20    af1525c
+=============================  =====================  =============================  =====  =======
+
+The following table gives the targets of release 1.2 as its sign-off run r26
+and release run r27 on commit 1fec15a measured them; the layout r24 (files of
+commit 00efe34) gave the same figures. Function, bench and latency in cycles
+are those of release 1.1, whose RTL and bench the grade keeps unchanged; the
+latency bound at 869 ps is 12,690 ps (mpd Interface Specification, section
+13).
+
+=============================  =====================  =============================  =====  =======
+Target                         Limit                  Measured, release 1.2          Run    Commit
+=============================  =====================  =============================  =====  =======
+Die, pins, layers, pin order   release 1.0's          equal, shape for shape         r27    1fec15a
+Throughput                     1000 beats/kcycle      1000                           r27    1fec15a
+Latency to the slot write      10 core cycles         8 by design; 10.115 ns port    r27    1fec15a
+                                                      to port, against 12.69 ns
+Setup at SS with 5% OCV        0 ps                   +56.9 ps func, +5.35 ns shift  r27    1fec15a
+Hold at SS, TT and FF          0 ps                   +2.9 ps worst (shift, SS);     r27    1fec15a
+                                                      +8.5 ps func at FF
+Insertion, core_clk, qe_clk    380 ps                 359.7 ps and 276.6 ps at SS    r26    1fec15a
+Skew of unscheduled registers  60 ps                  7.1, 2.6, 0.8 ps at SS;        r26    1fec15a
+                                                      11.0 ps on core_clk at FF
+Scheduled offsets              120 ps from nominal,   -99.4 to -104.4 ps at SS and   r26    1fec15a
+                               built within 20 ps     -50.8 to -58.0 ps at FF,
+                                                      against -100 and -57
+Hold buffers                   under 7% of cell area  3.79% (6,496 cells, 539 µm²)   r26    1fec15a
+SLVT share                     35% of cells           0.68% (644 of 94,819)          r26    1fec15a
+Starting utilization           66%                    66.04%                         r26    1fec15a
+Routing layers                 M1 to M7 signals,      M2 to M7 signals, M5 to M9     r26    1fec15a
+                               M8 and M9 power        grid, 0 router markers
+Worst slew                     320 ps                 242.1 ps at SS                 r27    1fec15a
+Static IR drop per rail        3%                     2.59% VDD, 1.72% VSS           r27    1fec15a
+Power on the workload at TT    none set               210.7 mW, leakage 2.71 mW      r26    1fec15a
+Scan chains, shift simulation  16 chains              16, 18,618 flops, 0            r26    1fec15a
+                                                      mismatches
+DRC, LVS, crossings            clean                  clean                          r27    1fec15a
+Sign-off, both modes, corners  SIGNOFF PASS           PASS, 31 checks                r26    1fec15a
+Release bars                   nothing open           PASS, 32 checks, 16 faults     r27    1fec15a
+=============================  =====================  =============================  =====  =======
+
+The following table gives the targets of release 1.3 as its sign-off run
+r33 on a clean checkout of commit 72e1427 and its release run r34 on the same
+build measured them; the clock figures are the project's clock report in
+r33. Function, bench and latency are those of release 1.1 and 1.2.
+
+=============================  =====================  =============================  =====  =======
+Target                         Limit                  Measured, release 1.3          Run    Commit
+=============================  =====================  =============================  =====  =======
+Power on the workload at TT    179.0 mW (goal)        143.1 mW, leakage 2.71 mW      r33    72e1427
+Die, pins, layers, pin order   release 1.0's          equal, shape for shape         r33    72e1427
+Throughput                     1000 beats/kcycle      1000                           r33    72e1427
+Latency to the slot write      10 core cycles         8 by design; 10.115 ns port    r33    72e1427
+                                                      to port, against 12.69 ns
+Setup at SS with 5% OCV        0 ps                   +39.6 ps func, +5.37 ns shift  r33    72e1427
+Hold at SS, TT and FF          0 ps                   +9.5 ps worst (func and        r33    72e1427
+                                                      shift, FF); +15.9 ps shift SS
+Clock-gating setup and hold    0 ps                   within the slack check; gate   r33    72e1427
+                                                      enables +87.4 ps setup at SS
+                                                      (SB read, r31)
+Insertion, core_clk, qe_clk    380 ps, gates inside   347.7 ps and 287.0 ps at SS    r33    72e1427
+Skew of unscheduled registers  60 ps                  7.8, 4.6, 0.8 ps at SS;        r33    72e1427
+                                                      11.6 ps on core_clk at FF
+Scheduled offsets              120 ps from nominal,   -84.0 to -101.4 ps at SS and   r33    72e1427
+                               built within 20 ps     -45.2 to -63.0 ps at FF,
+                                                      against the schedule's -85,
+                                                      -100, -48 and -57; each
+                                                      within 12 ps
+Hold buffers                   under 7% of cell area  4.74% (8,311 cells, 679 µm²)   r33    72e1427
+SLVT share                     35% of cells           0.68% (662 of 96,644)          r33    72e1427
+Starting utilization           66%                    66.03%                         r33    72e1427
+Routing layers                 M1 to M7 signals,      M2 to M7 signals, M5 to M9     r33    72e1427
+                               M8 and M9 power        grid, 0 router markers
+Worst slew                     320 ps                 232.8 ps at SS                 r34    72e1427
+Static IR drop per rail        3%                     1.66% VDD, 1.10% VSS           r33    72e1427
+Scan chains, shift simulation  16 chains, every flop  16, 18,618 flops, 0            r33    72e1427
+                                                      mismatches
+Four-state reset check         no unknown output      PASS on RTL and netlist        r33    72e1427
+Equivalence, crossings         equal, clean           EQUIVALENT; clean              r33    72e1427
+DRC, LVS                       clean                  clean                          r33    72e1427
+Sign-off, both modes, corners  SIGNOFF PASS           PASS, 31 checks                r33    72e1427
+Release bars                   nothing open           PASS, 32 checks, 17 faults     r34    72e1427
+=============================  =====================  =============================  =====  =======
+
+Bench figures come from the workload and basic runs of the testbench on the
+RTL of the named commit. Timing figures are sign-off's, on its own extracted
+parasitics; clock figures are the project's clock report on the routed
+database. The SRAM macros have a typical timing view only, which the
+constraints derate by 10% each way, so every slack on a path through a macro
+is an estimate.
+
+6.5 Open items at release 1.3
+-----------------------------
+
+The bench items of this list (mutant survivors 0, 106, 18 and 20, the page
+compare of the overload-list clear, the zero-length flush timing and cases,
+the draw of discard_far_tags and the wait_flushed loop) and the comment of
+the shift balance in flow/eco.tcl were closed by the bench closure (section
+5). The others stand, and the README lists them.
+
+
+Nothing stands in signoff/pending. The weaknesses that remain are these.
+
+- The overload rule can drop good split doorbells in its named case
+  (specification section 6.6): those to a line that an overload flush listed
+  within the last one to two discard periods, and all split doorbells while
+  the floor flag is set. Whole-line doorbells are never dropped so, and
+  OVERLOAD.DROPS counts every drop. The protocol models check the rule at
+  their small sizes; at the size of the former open case they run out of
+  time (Protocol model checks, section 7).
+- Mutant survivors 0 and 106 of sign-off's draw change logic whose effect
+  never reaches the ports. Survivor 0 fires an RTL assertion, on which
+  ``make bench`` now fails (``make bench-bad``), but sign-off's mutant runs
+  read the RTL without assertions.
+- The page compare by which a table token clears a listed line has no bench
+  step, only the interface compare.
+- Hold at FF is +8.6 ps in mode shift (sq_data registers to their pins); the
+  repairs aim at 5 ps on global routes and 10 ps in the ECO, and the nets the
+  ECO routes again give some of it back (run record r16).
+- 72% of the hold buffers serve the port minimum delays, because a budget
+  starts at the reference register's early arrival and is checked at the
+  port register's late one (run record r15).
+- The scan_en tree reads up to 202 ps of slew at TT after routing, against
+  its 160 ps target on the placement estimate (run record r16).
+- Static IR drop was computed with the rails fed over their M9 pin shapes,
+  not at the chip's bump positions, which are not known at block level.
+- The Liberty views cannot carry the bound on the reset pins
+  (``make handoff-check`` lists it), and outputs lose up to 33 ps of margin
+  at chip level (mpd Integration Notes, section 9).
+
+Release 1.1 adds the following.
+
+- The ECO copies a cone net only where simulation finds no routed net with
+  its values (run record r18). A match rests on 16,384 and then 65,536
+  random patterns, and only the equivalence check of the finished layout
+  against the patched RTL proves the result; a false match shows there as a
+  failure, as in trial 3 of r18.
+- The bound on nets_rerouted (952) was derived without the nets of the swept
+  cells, which the frozen check counts. The ECO meets it, but the bound is
+  looser than its derivation says.
+- The worst setup path of release 1.1 runs through the ECO's new cells to a
+  page entry select (run record r19), since the new cells stand where space
+  was left, up to 12.5 µm from their neighbours.
+- The zero-length steps time the timeout flush to one register poll, about
+  40 core cycles, so a flush moved by a few cycles would pass. No
+  zero-length write is sent to a listed line, while the OVERLOAD flag is
+  set, in the cycle of a flush, or with a table write in flight.
+- The frozen bench of release 1.0 ends its wait_flushed loop the way the
+  zero-length poll did before it was mended. The flush test under sign-off's
+  simulator (Verilator 5.046) and under the team's simulator, each with a
+  print of every poll of that loop, gave the same 670 polls with the same
+  values (``make flush-probe``, run record r32), so the flush run checks
+  what it claims.
+- In that run, the flush test's discard_far_tags step drew different late
+  pieces under Verilator (39 and 34) than under the team's simulator (40 and
+  33) from the same seed (r32). The cause was not traced.
+
+Release 1.2 adds the following.
+
+- In a checkout placed where the locked limits are not found, sign-off's
+  lock check reports N/A instead of comparing, and the run goes on; it did
+  so again when tried during release 1.3. The
+  sign-off runs r26 and r27 ran where it compared and passed; a first start
+  of r26 elsewhere was stopped for this reason (run record r26). CI's clone
+  is such a checkout, so the lock steps of CI pass with lock N/A and do not
+  compare the locked files (run record r27).
+- The shift hold margin of release 1.2 is thin: +2.9 ps at SS from
+  apb_paddr[4], and the ECO's hold aim of 5 ps, chosen so that its buffers
+  route clean beside the east pins (run record r23), leaves about 1 ps by
+  the flow's own timing at FF on the sq_* outputs. Its cause, the trees
+  meeting unbalanced under scan_clk once routed, is mended in release 1.3
+  (r30); release 1.2 keeps its layout.
+- The scan_en tree misses its 160 ps target on the placement estimate
+  (208.3 ps on the net from its port buffer), since its top buffers stand at
+  their loads' centre; routed, it reads at most 97.3 ps (run record r24,
+  specification section 17.8).
+- Closed in CI: the frozen checks of releases 1.2 and 1.3 now run after the
+  release 1.0 flow and their own lanes have ended, and fail when the run has
+  no release 1.0 layout (seen failing, run record r31).
+
+Release 1.3 adds the following.
+
+- Two mutants of the draw on release 1.3's RTL survive besides 0 and 106,
+  and the bench, locked for this release, gained no test for them. Survivor
+  18 inverts the clock at the input of the write gate of RA macro 7, which
+  moves that macro's writes half a cycle early with the same data, and no
+  read of the design can see the difference in a simulation without
+  delays. Survivor 20 holds test_mode at 0 at the inverter of the qe_clk
+  test clock mux, which only test mode would show.
+- The flop banks are not gated. The quiet banks (12,077 flops) could save
+  up to about 17 mW more at their clock pins (specification section 18.2).
+- The ECO's hold aim of 10 ps puts 1,996 buffers into the routed layout, and
+  of the 3,172 hold buffers on scan chains within a tree only 103 are needed
+  for hold to pass (run record r30). Hold buffers stand at 4.74% against
+  release 1.2's 3.79%.
+- The port registers stay at their tree's mean. Their hold buffers pay the
+  5% derate gap between the port budget's reference and the register's own
+  clock path (about 2,150 buffers on the input ports); moving the input
+  port registers ahead by that gap would take a tap for a group of
+  registers, which the trees do not have, and the whole 30 ps that the
+  clock check allows a port register (r30).
+- Under scan_clk the apb_clk tree stays 17.2 ps from the core_clk tree
+  after the ECO gives back one of its delay cells, late at SS and early at
+  FF (r30).
+- The tlp_out output has 84 ps less setup margin in the views at SS than
+  in release 1.2 (+91.6 ps); the path was not traced for the cause (mpd
+  Integration Notes, section 12).
+- The scan_en tree reads 208.9 ps on the placement estimate against its
+  160 ps target, as in release 1.2; sign-off's electrical check passes.
+- The shift clock balance is mended at the ECO stage on extracted wires; the
+  clock stage still balances the trees under scan_clk on placement
+  estimates, which put the qe_clk tree about 34 ps off at FF (run record
+  r29). The ECO's first comment on the balance names only trees ahead of
+  the core_clk tree, though it also gives back a delay cell of a late tree.
+- Power was not estimated at placement and global route. Each change was
+  judged on the routed layout, which the flow builds in about 8 minutes,
+  with sign-off's power check on the workload: 143.11 mW on layout B of r29
+  and 143.13 mW on layout E of r30 and in r33.
+
+The weaknesses found in each run are listed in its record in ``runs/``.

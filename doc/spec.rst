@@ -1119,6 +1119,41 @@ offsets at SS and FF, hold-buffer area, the SLVT share, scan chains and the
 outline. Flat timing across a hierarchy does not apply, because mpd is a single
 flat level with no hardened partitions.
 
+16.1 Verification
+-----------------
+
+The testbench drives mpd through its ports only and checks every output
+against a reference model written from the interface specification (its
+runs are described with the bench). Twelve runs carry it, as sign-off allows,
+and further steps ride behind a run from power-on. The steps that close the
+bench's gaps of releases 1.1 and 1.3 are listed in the following table with
+what each shows at the ports.
+
+=================  ==========================  ==============================================
+Step               Chained behind              Shows
+=================  ==========================  ==============================================
+zero_length        drops                       a zero-length write leaves the timeout flush
+                                               in its cycle, found by a race of the second
+                                               half (sections 6.2 and 5), and touches no
+                                               discard entry, overload flag or table flush
+page_clear         drops, after zero_length    a page write clears the listed lines of its
+                                               own page only (section 6.3)
+overload_flag      late_splice                 the OVERLOAD flag set by a ninth overload
+                                               flush and cleared at the second discard tick
+                                               after its last restart
+full_buffer_reset  resets                      a full buffer through a qe reset alone
+                                               (sections 9 and 10)
+test_mode          open_rate                   every register on scan_clk in capture, with
+                                               the functional clocks running (section 2)
+=================  ==========================  ==============================================
+
+Three mutants of sign-off's draws stay, because no port sequence reaches
+them: an unused interface-table read, a term of the pass condition that the
+entry select implies, and a half-cycle early write of one RA macro to a row
+that no read samples in that cycle. The gated SB write enable and one bit
+of the lane rotation, which no legal beat enables, stay from the second
+draw. Each is argued in the run records r35 and r36.
+
 
 17 Speed grade of release 1.2
 =============================

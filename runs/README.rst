@@ -60,6 +60,8 @@ r32   flush run under sign-off's       bench      -           -         -       
 r33   release 1.3 whole sign-off,      sign-off   +39.6       0         +9.5        0         0      32,361     72e1427
       clean checkout
 r34   release 1.3 release run          sign-off   +39.6       0         +9.5        0         0      32,361     72e1427
+r35   mutant survivors, bench gaps     bench      -           -         -           -         -      -          422a9b4
+r36   second draw of mutants, seed 2   bench      -           -         -           -         -      -          422a9b4
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33 and r34 the setup and hold
@@ -133,5 +135,7 @@ diagnosis, the fix and the figures before and after.
 - ``r32_flush_probe.rst``
 - ``r33_gated_signoff.rst``
 - ``r34_gated_release.rst``
+- ``r35_bench_gaps.rst``
+- ``r36_second_draw.rst``
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
 - ``release_1_2_vs_1_3.rst``, release 1.2 against release 1.3
