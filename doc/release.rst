@@ -554,13 +554,13 @@ r36).
 Draw                        Release 1.1         Release 1.3
 ==========================  ==================  ==================
 default, bench of 6873768   29 of 30, 19 of 20  27 of 30, 19 of 20
-default, bench of 422a9b4   29 of 30, 20 of 20  28 of 30, 19 of 20
+default, bench of 422a9b4   29 of 30, 19 of 20  28 of 30, 19 of 20
 seed 2, bench of 6873768    26 of 30, 20 of 20  25 of 30, 20 of 20
 seed 2, bench of 422a9b4    29 of 30, 20 of 20  28 of 30, 20 of 20
 ==========================  ==================  ==================
 
-The survivors of the new bench are 0 and 18 and 106 in control logic on
-release 1.3's default draw, 0 on release 1.1's, and the lane rotation bit
+The survivors of the new bench are 0 and 18, and 106 in control logic, on
+release 1.3's default draw, and 0 and 106 on release 1.1's, and the lane rotation bit
 (both releases) and the gated SB write enable (release 1.3) on the second
 draw. No port sequence reaches any of them (r35, r36). Coverage rose from
 97.11% to 97.52% of lines and from 97.77% to 98.09% of branches on both
@@ -569,7 +569,32 @@ releases.
 5.3 Sign-off
 ------------
 
-{{SIGNOFF_TABLE}}
+Both current releases were signed off again on commit 422a9b4 by the runs
+in the following table (run record r37). The commits after it change
+documents only.
+
+=====  =======  ===========================================  ===============
+Run    Commit   Command                                      Verdict
+=====  =======  ===========================================  ===============
+r37    422a9b4  make signoff SIGNOFF_FLAGS=--record, from a  SIGNOFF PASS on
+                clean checkout                               both, 31 checks
+                                                             each; project
+                                                             checks all
+                                                             passed
+r38    422a9b4  signoff run signoff/mpd_eco.toml --release,  SIGNOFF PASS,
+                on the build of r37                          32 checks, 7
+                                                             faults, record
+                                                             matched
+r38    422a9b4  signoff run signoff/mpd_lp.toml --release,   SIGNOFF PASS,
+                on the build of r37                          32 checks, 23
+                                                             faults, record
+                                                             matched
+=====  =======  ===========================================  ===============
+
+The figures of r37 equal those of r19 and r33, and the 40 recorded figures
+left runs/signoff.csv unchanged. The final DEFs of releases 1.0, 1.1 and 1.3
+of r37, and of release 1.2 rebuilt in the same checkout, have the digests of
+r16, r19, r33 and r28.
 
 6 Release history
 =================
@@ -982,3 +1007,55 @@ Release 1.3 adds the following.
   and 143.13 mW on layout E of r30 and in r33.
 
 The weaknesses found in each run are listed in its record in ``runs/``.
+
+6.6 Make targets
+----------------
+
+Other targets are listed in the following table. The bench, the hand-off
+check, the clock report, the floorplan check, the flow gate, the risk report,
+the scan shift, the reset check and the equivalence check each have a ``-bad``
+target that shows them failing on a bad input.
+
+=========================  ====================================================
+Target                     Does
+=========================  ====================================================
+``make bench``             every bench run in the simulator, four states; fails
+                           on any error line of the simulator
+``make gds``               synthesis and layout to the merged GDS
+``make handoff``           the hand-off views in build/handoff
+``make handoff-check``     the views read back in an empty top, port by port
+``make clock-report``      insertion, skew, offsets, hold buffers, SLVT share
+``make check-floorplan``   outline, utilization, macros, pins, grid
+``make flow-gate``         the flow's own faults and slack of the last stage
+``make risk-report``       timing of the four known risks (``risk-doc`` writes
+                           them into the specification)
+``make hold-buffers``      the cause of every hold buffer
+``make route-detours``     routed length against span of the signal nets
+``make model``             the protocol models (outside CI)
+``make eco-bench``         the release 1.1 bench on the patched RTL
+``make eco-gds``           the release 1.1 ECO on the routed release 1.0
+                           database, to the merged GDS
+``make eco-handoff``       the release 1.1 hand-off views in build/eco/handoff
+``make eco-checks``        every project check on the ECO's database (clock
+                           report, floorplan, flow gate, equivalence, reset
+                           check, hand-off check, scan shift)
+``make fast-TARGET``       any target above for release 1.2, in build/fast
+                           (``fast-gds``, ``fast-handoff``, ``fast-risk-report``
+                           and so on)
+``make fast-checks``       every project check on release 1.2's database
+``make fast-pin-table``    the pin table of release 1.2 from the rebuilt
+                           release 1.0 layout
+``make lp-TARGET``         any target above for release 1.3, in build/lp
+                           (``lp-gds``, ``lp-handoff``, ``lp-bench`` and so on)
+``make lp-checks``         every project check on release 1.3's database
+``make gate-enables``      slack at the clock gates' enables by macro group
+                           (``lp-gate-enables`` for release 1.3,
+                           ``lp-gate-enables-bad`` with a pin name that no
+                           gate has)
+``make flush-probe``       the flush test's polls under Verilator and the
+                           simulator, compared (``flush-probe-bad``)
+``make signoff-1.1``,      one release rebuilt from a clean checkout, its
+``signoff-1.3``,           whole sign-off run and its project checks
+``signoff-1.2``,
+``signoff-1.0``
+=========================  ====================================================

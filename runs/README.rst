@@ -62,9 +62,13 @@ r33   release 1.3 whole sign-off,      sign-off   +39.6       0         +9.5    
 r34   release 1.3 release run          sign-off   +39.6       0         +9.5        0         0      32,361     72e1427
 r35   mutant survivors, bench gaps     bench      -           -         -           -         -      -          422a9b4
 r36   second draw of mutants, seed 2   bench      -           -         -           -         -      -          422a9b4
+r37   releases 1.1 and 1.3 whole       sign-off   +29.2       0         +8.6        0         0      32,361     422a9b4
+      sign-off, bench closure; 1.3:               +39.6       0         +9.5
+r38   releases 1.1 and 1.3 release     sign-off   +29.2       0         +8.6        0         0      32,361     422a9b4
+      runs; 1.3:                                  +39.6       0         +9.5
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33 and r34 the setup and hold
+For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33, r34, r37 and r38 the setup and hold
 columns give the worst slack of all clocks, modes and corners in the run's
 report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
@@ -137,5 +141,6 @@ diagnosis, the fix and the figures before and after.
 - ``r34_gated_release.rst``
 - ``r35_bench_gaps.rst``
 - ``r36_second_draw.rst``
+- ``r37_bench_signoff.rst``, r37 and r38
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
 - ``release_1_2_vs_1_3.rst``, release 1.2 against release 1.3

@@ -66,9 +66,10 @@ It fails the mutant::
   BENCH ERROR at 40257.2 ns: 12 doorbells not delivered after 2000 cycles
 
 With the new bench the default draw leaves survivor 0 on release 1.1 (29 of
-30, and 20 of 20 in control logic, where 106 was set aside by sign-off's rule
-on unused reads) and survivors 0 and 18 on release 1.3 (28 of 30, and 19 of
-20 with survivor 106). The bars are 26 of 30 and 14 of 20.
+30) and survivors 0 and 18 on release 1.3 (28 of 30). In control logic both
+keep survivor 106 (19 of 20), except that one run of the mutant check alone
+on release 1.1 set it aside by sign-off's rule on unused reads (20 of 20);
+the sign-off run r37 kept it. The bars are 26 of 30 and 14 of 20.
 
 Zero-length writes
 ==================

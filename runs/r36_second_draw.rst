@@ -13,7 +13,7 @@ bars of 26 of 30 over all modules and 14 of 20 in control logic.
 Draw                                Bench           All (bar 26)    Control (14)
 ==================================  ==============  ==============  ==============
 default, release 1.1                6873768         29 of 30        19 of 20
-default, release 1.1                422a9b4         29 of 30        20 of 20
+default, release 1.1                422a9b4         29 of 30        19 of 20
 default, release 1.3 (r33)          72e1427         27 of 30        19 of 20
 default, release 1.3                422a9b4         28 of 30        19 of 20
 seed 2, release 1.1                 6873768         26 of 30        20 of 20
@@ -21,6 +21,10 @@ seed 2, release 1.1                 422a9b4         29 of 30        20 of 20
 seed 2, release 1.3                 6873768         25 of 30, FAIL  20 of 20
 seed 2, release 1.3                 422a9b4         28 of 30        20 of 20
 ==================================  ==============  ==============  ==============
+
+In the default draw of release 1.1 with the new bench, survivor 106 was set
+aside in one run of the check alone and kept in the sign-off run r37, whose
+count the table gives.
 
 With the old bench the second draw on release 1.3 fell below the bar. Its
 survivors and their answers are given in the following table. The numbers
