@@ -115,6 +115,23 @@ release 1.2, rebuilt by ``make fast-final`` in the same checkout, are these::
   release 1.2   5907d73b0f271367d6671b39f1ac286fac22cdf9efe3111e19483f5dac45075f   as r28
   release 1.3   b3f1c2d2227f90274a844c5753cf4d458bdd53bc531658a15136232b9d1f789e   as r33
 
+Scripts of a2f7cf9
+==================
+
+The shift balance of flow/eco.tcl changed its first comment and the name of
+its dictionary (shift_apart) only, and the digests above show that the
+layouts did not move. scripts/gate_enables.tcl keeps the flat pin query
+alone, since on the flat netlist the hierarchical and the flat query found
+the same 36 enable pins. ``make lp-gate-enables`` on release 1.3's database
+still reports all six groups (``gates 36`` in each session), and ``make
+lp-gate-enables-bad``, which asks for the pin name ENB, stops the script::
+
+  Error: gate_enables.tcl, 59 no clock gate of PT (*u_pt_ram_*.u_clock_gate.u_gate/ENB)
+  gate-enables rejects a pin name that no gate has
+
+Both ran with the files of a2f7cf9 on the release 1.3 database built
+from the same files. CI's release 1.3 lane now runs the bad case.
+
 Release runs
 ============
 
@@ -136,6 +153,16 @@ the six new ones. Release 1.3 planted 23: the 15 of release 1.0, the
 zero-length fault of release 1.1, the write gate fault of release 1.3 and
 the six new ones. Every fault was caught. The 22 recorded figures of each
 configuration matched.
+
+CI
+==
+
+A fresh clone of commit 58bfe5c, whose code is that of 422a9b4, ran
+``.ci/run`` with an empty HOME: 38 steps passed and none failed in 22.6
+minutes, among them the function checks of releases 1.1, 1.2 and 1.3 with
+the new bench (lock, design, bench, coverage, mutants), the three layouts
+and their project checks, and lp-gate-enables-bad. Its mutant runs named
+survivor 0 on release 1.1 and survivors 0, 18 and 106 on release 1.3.
 
 Not run
 =======
