@@ -169,5 +169,9 @@ Not done
 ========
 
 The whole set of runs was not repeated on netlists here; the sign-off runs
-of r37 do that. The new steps ran with seeds 2 to 9 under Verilator, not
+of r37 do that. The overload_flag step and the flag case of zero_length each
+fill the overload list with code of their own (zero_length through the
+overload_flushes task that late_splice also uses), so the bench holds that
+sequence twice; it was left so, because a merge would change the signed-off
+bench. The new steps ran with seeds 2 to 9 under Verilator, not
 under the team's simulator.
