@@ -193,12 +193,18 @@ synth: $(NETLIST)
 DOC_PICTURE        ?= doc/layout.png
 DOC_PICTURE_ROUTED ?= doc/layout_routed.png
 
+# Instance names drawn in the highlight colour in the placed picture, and
+# masters shown alone over the cells beside the routed one
+DOC_HIGHLIGHT      ?=
+DOC_MASTERS        ?=
+DOC_PICTURE_MASTERS ?=
+
 .PHONY: doc-picture
 doc-picture: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
 	@mkdir -p $(FLOW_BUILD)/doc_picture
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/4_place.def \
 	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout.png) \
-	    LAYOUT_CONGESTION=$(FLOW_BUILD)/reports/4_place_congestion.rpt \
+	    LAYOUT_CONGESTION=$(FLOW_BUILD)/reports/4_place_congestion.rpt LAYOUT_HIGHLIGHT='$(DOC_HIGHLIGHT)' \
 	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture.log 2>&1
 	pngquant --force --speed 1 --output $(DOC_PICTURE) 16 $(FLOW_BUILD)/doc_picture/layout.png
 
@@ -207,9 +213,11 @@ doc-picture: $(FLOW_BUILD)/4_place.odb scripts/layout_png.tcl
 doc-picture-routed: $(FLOW_BUILD)/final.odb scripts/layout_png.tcl
 	@mkdir -p $(FLOW_BUILD)/doc_picture
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def \
-	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout_routed.png) \
+	    LAYOUT_PNG=$(abspath $(FLOW_BUILD)/doc_picture/layout_routed.png) LAYOUT_MASTERS='$(DOC_MASTERS)' \
 	    $(OPENROAD) -no_init -gui scripts/layout_png.tcl > $(FLOW_BUILD)/logs/doc_picture_routed.log 2>&1
 	pngquant --force --speed 1 --output $(DOC_PICTURE_ROUTED) 16 $(FLOW_BUILD)/doc_picture/layout_routed.png
+	$(if $(DOC_MASTERS),pngquant --force --speed 1 --output $(DOC_PICTURE_MASTERS) 16 \
+	    $(FLOW_BUILD)/doc_picture/layout_routed_masters.png)
 
 picture: $(FLOW_BUILD)/layout.png
 
@@ -666,9 +674,10 @@ HANDOFF_SDC       := $(HANDOFF_DIR)/mpd_func.sdc
 HANDOFF_TOP       := tests/handoff/mpd_top.v
 HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),mpd_$(corner).lib)
 HANDOFF_LAYOUT    := $(addprefix $(HANDOFF_DIR)/,mpd.lef mpd.v mpd_pg.v mpd_scan.txt)
+HANDOFF_SPARES    ?=
 HANDOFF_VIEWS     := $(HANDOFF_LAYOUT) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBS) mpd.gds mpd.spef \
-                     mpd_func.sdc mpd_shift.sdc skew_schedule.csv)
-HANDOFF_COMMITTED := mpd.lef $(HANDOFF_LIBS)
+                     mpd_func.sdc mpd_shift.sdc skew_schedule.csv $(HANDOFF_SPARES))
+HANDOFF_COMMITTED := mpd.lef $(HANDOFF_LIBS) $(HANDOFF_SPARES)
 
 # The views read HANDOFF_FLOW (build/flow, or the ECO's build) as it stands
 # and never start a flow stage, so make gds comes first. A stamp holds a
@@ -712,6 +721,12 @@ $(HANDOFF_DIR)/mpd_shift.sdc: constraints/mpd_shift.sdc
 $(HANDOFF_DIR)/skew_schedule.csv: $(SKEW_SCHEDULE)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The spare list of a layout with islands, for the ECO team
+$(HANDOFF_DIR)/mpd_spares.csv: $(HANDOFF_DIR)/routed.stamp scripts/spare_check.py spare/island.csv
+	@mkdir -p $(@D)
+	python3 scripts/spare_check.py $(HANDOFF_FLOW)/final.def $(CHECK_LEFS) $(ISLAND_ARGS) --list $@ \
+	    > $(HANDOFF_DIR)/logs/spares.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
 
 # The tool's own stamp line is dropped from the committed views, which carry
 # the project's header instead.
@@ -1195,6 +1210,85 @@ lp-checks: $(LP_SRC)/done
 	exit $$failed
 
 # ============================================================================
+# Release 1.4 spare cells and decaps
+# ============================================================================
+
+# Release 1.3's netlist, laid out afresh with its settings, spare-cell
+# islands after global placement and decap cells before detailed routing.
+# make spare-gds, spare-check-floorplan and so on run the target of the same
+# name so.
+SPARE_DIR      := build/spare
+SPARE_SCHEDULE := signoff/skew_schedule_spare.csv
+SPARE_INPUTS   := spare/settings.tcl spare/island.csv spare/decap_cells.csv flow/spares.tcl flow/decap.tcl \
+                  $(LP_FLOW_SETTINGS) $(LP_PIN_TABLE)
+SPARE_VARS      = FLOW_BUILD=$(SPARE_DIR)/flow NETLIST=$(LP_DIR)/synth/mpd_synth.v \
+                  SYNTH_DIR=$(LP_DIR)/synth RTL_FILES="$(LP_RTL_LIST)" DESIGN_JSON=$(LP_JSON) \
+                  MPD_CORE_PERIOD=$(LP_CORE_PERIOD) SYNTH_EFFORT=$(LP_SYNTH_EFFORT) FLOW_GRADE=spare/settings.tcl \
+                  FLOW_GRADE_INPUTS="$(SPARE_INPUTS)" \
+                  SKEW_SCHEDULE=$(SPARE_SCHEDULE) HANDOFF_DIR=$(SPARE_DIR)/handoff HANDOFF_COMMIT=handoff/1.4 \
+                  GATE_DIR=$(SPARE_DIR)/gate SCAN_DIR=$(SPARE_DIR)/scan XCHECK_DIR=$(SPARE_DIR)/xcheck \
+                  EQUIV_DIR=$(SPARE_DIR)/equiv BENCH_DIR=$(SPARE_DIR)/bench RISK_DIR=$(SPARE_DIR)/risk \
+                  HOLDBUF_DIR=$(SPARE_DIR)/holdbuf ENABLE_DIR=$(SPARE_DIR)/enables RISK_SPEC= \
+                  HANDOFF_SPARES=mpd_spares.csv DOC_HIGHLIGHT='^spare_' DOC_MASTERS='^DECAP' \
+                  DOC_PICTURE=doc/layout_1_4.png DOC_PICTURE_ROUTED=doc/layout_routed_1_4.png \
+                  DOC_PICTURE_MASTERS=doc/layout_decaps_1_4.png
+
+spare-%: $(LP_SRC)/done FORCE
+	@$(MAKE) --no-print-directory $* $(SPARE_VARS)
+
+# The checks of release 1.3 on the routed database of release 1.4, and the
+# islands and decaps
+.PHONY: spare-checks
+spare-checks: $(LP_SRC)/done
+	@failed=0; \
+	for check in "clock-report CLOCK_DB=$(SPARE_DIR)/flow/final.odb" check-floorplan flow-gate equiv xcheck \
+	             handoff-check "scan-sim SCAN_DB=$(SPARE_DIR)/flow/final.odb" island-check decap-report; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(SPARE_VARS) || { failed=1; echo "== $$check FAILED"; }; \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Spare islands and decaps
+# ============================================================================
+
+.PHONY: island-check island-check-bad decap-report decap-report-bad
+
+CHECK_LEFS   := $(addprefix --lef ,$(GDS_LEFS))
+ISLAND_REACH := 25
+ISLAND_ARGS   = --islands spare/island.csv --max-distance $(ISLAND_REACH) \
+                --beside 'APB registers=^u_ctrl\.u_apb\.' --beside 'SB read side=^u_sb\.u_read\.'
+DECAP_SHARE  := 0.3333
+
+# Both read the final DEF as it stands and never start a flow stage.
+island-check:
+	@test -f $(FLOW_BUILD)/final.def || { echo "island-check: no $(FLOW_BUILD)/final.def"; exit 1; }
+	python3 scripts/spare_check.py $(FLOW_BUILD)/final.def $(CHECK_LEFS) $(ISLAND_ARGS)
+
+decap-report:
+	@test -f $(FLOW_BUILD)/final.def || { echo "decap-report: no $(FLOW_BUILD)/final.def"; exit 1; }
+	python3 scripts/decap_report.py $(FLOW_BUILD)/final.def $(CHECK_LEFS) --min-share $(DECAP_SHARE)
+
+# A copy of the final DEF without one island, and one without its decaps,
+# must each fail.
+island-check-bad:
+	@mkdir -p $(FLOW_BUILD)/bad
+	python3 tests/spares/remove_island.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/island_removed.def
+	@if python3 scripts/spare_check.py $(FLOW_BUILD)/bad/island_removed.def $(CHECK_LEFS) $(ISLAND_ARGS) \
+	    > $(FLOW_BUILD)/bad/island_check.log 2>&1; then \
+	    echo "island-check passed a layout with an island removed"; exit 1; fi
+	@grep -E "^spare_check: FAIL" $(FLOW_BUILD)/bad/island_check.log
+	@echo "island-check rejects the layout with an island removed"
+
+decap-report-bad:
+	@mkdir -p $(FLOW_BUILD)/bad
+	python3 tests/spares/decap_to_filler.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/decaps_removed.def
+	@if python3 scripts/decap_report.py $(FLOW_BUILD)/bad/decaps_removed.def $(CHECK_LEFS) --min-share $(DECAP_SHARE) \
+	    > $(FLOW_BUILD)/bad/decap_report.log 2>&1; then \
+	    echo "decap-report passed a layout without decaps"; exit 1; fi
+	@grep -E "^decap_report: FAIL" $(FLOW_BUILD)/bad/decap_report.log
+	@echo "decap-report rejects the layout without decaps"
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -1210,33 +1304,36 @@ ci:
 # ============================================================================
 
 # Everything is rebuilt from the committed files to GDS: release 1.0, the
-# release 1.1 ECO on its routed database, and release 1.3, the clock-gated
-# 1.15 GHz part, beside them. Each current release's whole sign-off run
-# follows, then the project's own checks of the targets that it does not
-# measure, on that release's database. One whole run at a time: each takes
-# most of an hour and 36 GB. Every check runs whatever the ones before gave,
-# and the target fails if any failed. SIGNOFF_FLAGS=--record writes each
-# configuration's rows in runs/signoff.csv. Releases 1.2 and 1.3 read the
-# rebuilt release 1.0 layout for their outline and pins, so signoff-1.2 and
-# signoff-1.3 build that too. Release 1.2 is superseded by release 1.3 and
-# stays buildable alone.
+# release 1.1 ECO on its routed database, and release 1.4, the 1.15 GHz part
+# with spares and decaps, beside them. Release 1.4 lays out the netlist of
+# release 1.3, whose sources and synthesis come first. Each current
+# release's whole sign-off run follows, then the project's own checks of the
+# targets that it does not measure, on that release's database. One whole
+# run at a time: each takes most of an hour and 36 GB. Every check runs
+# whatever the ones before gave, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record writes each configuration's rows in
+# runs/signoff.csv. Releases 1.2 to 1.4 read the rebuilt release 1.0 layout
+# for their outline and pins, so signoff-1.2, signoff-1.3 and signoff-1.4
+# build that too. Releases 1.2 and 1.3 are superseded and stay buildable
+# alone.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-build-1.1 signoff-build-1.2 \
-        signoff-build-1.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-build-1.1 \
+        signoff-build-1.2 signoff-build-1.3 signoff-build-1.4
 
 signoff:
-	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR) $(FAST_DIR) $(LP_DIR)
+	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR) $(FAST_DIR) $(LP_DIR) $(SPARE_DIR)
 	$(MAKE) lp-src
+	$(MAKE) lp-synth
 	$(MAKE) signoff-build-1.1 & release_1_1=$$!; \
-	$(MAKE) lp-gds && $(MAKE) lp-handoff; status=$$?; \
+	$(MAKE) spare-gds && $(MAKE) spare-handoff; status=$$?; \
 	wait $$release_1_1 || status=1; \
 	exit $$status
 	@failed=0; \
 	signoff run signoff/mpd_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
-	signoff run signoff/mpd_lp.toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) lp-checks || failed=1; \
+	signoff run signoff/mpd_spare.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) spare-checks || failed=1; \
 	exit $$failed
 
 signoff-1.1:
@@ -1263,6 +1360,14 @@ signoff-1.3:
 	$(MAKE) lp-checks || failed=1; \
 	exit $$failed
 
+signoff-1.4:
+	rm -rf build/synth $(FLOW_BUILD) $(ECO_DIR) $(LP_DIR) $(SPARE_DIR)
+	$(MAKE) signoff-build-1.4
+	@failed=0; \
+	signoff run signoff/mpd_spare.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) spare-checks || failed=1; \
+	exit $$failed
+
 # Release 1.0 and the 1.15 GHz parts share no build folder, so their flows
 # run side by side.
 signoff-build-1.1:
@@ -1281,6 +1386,14 @@ signoff-build-1.3:
 	$(MAKE) lp-src
 	$(MAKE) gds & release_1_0=$$!; \
 	$(MAKE) lp-gds && $(MAKE) lp-handoff; status=$$?; \
+	wait $$release_1_0 || status=1; \
+	exit $$status
+
+signoff-build-1.4:
+	$(MAKE) lp-src
+	$(MAKE) lp-synth
+	$(MAKE) gds & release_1_0=$$!; \
+	$(MAKE) spare-gds && $(MAKE) spare-handoff; status=$$?; \
 	wait $$release_1_0 || status=1; \
 	exit $$status
 

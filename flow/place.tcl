@@ -115,6 +115,10 @@ dict for {port tree} $control_trees {
     dict set control_slews $port [control_tree_slew $port $tree]
 }
 set_case_analysis 0 $test_controls
+
+if {$spare_islands} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
 detailed_placement
 improve_placement
 check_placement

@@ -123,6 +123,16 @@ if {$limit_misses || $setup < $setup_margin || $hold < $hold_margin} {
 }
 
 # ============================================================================
+# Decap cells
+# ============================================================================
+
+# Decaps carry M1 beyond their rails, so they go in before the router draws
+# its wires round them.
+if {$decap_share > 0} {
+    source [file join [file dirname [info script]] decap.tcl]
+}
+
+# ============================================================================
 # Detailed route
 # ============================================================================
 

@@ -163,10 +163,21 @@ set routing_adjustments {
 
 set place_density   0.72
 
+# Spare-cell islands on the global placement (flow/spares.tcl)
+set spare_islands   0
+
 # Return the top buffers of the scan_en and test_mode trees to their loads'
 # centre after timed placement (flow/place.tcl)
 set control_top_at_centre 0
 set stitch_overflow 0.30
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of the whitespace given to decap cells before detailed routing
+# (flow/decap.tcl)
+set decap_share     0.0
 
 # ============================================================================
 # ECO

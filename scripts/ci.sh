@@ -45,42 +45,22 @@ signoff run signoff/mpd.toml --only lock,design,bench \
     --out "$CI_DIR/signoff-1.0-bench" > "$CI_DIR/signoff-1.0-bench.log" 2>&1 &
 bench_1_0_job=$!
 
-# Release 1.2 runs the same patched copy at its own period, and release 1.3
-# the copy with its clock gates.
-signoff run signoff/mpd_fast.toml --only lock,design,bench,coverage,mutants \
-    --out "$CI_DIR/signoff-1.2-function" > "$CI_DIR/signoff-1.2-function.log" 2>&1 &
-function_1_2_job=$!
-
+# Release 1.4 runs the copy with the clock gates of release 1.3, whose
+# design description it shares, so this run serves both.
 step lp-src make lp-src
-signoff run signoff/mpd_lp.toml --only lock,design,bench,coverage,mutants \
-    --out "$CI_DIR/signoff-1.3-function" > "$CI_DIR/signoff-1.3-function.log" 2>&1 &
-function_1_3_job=$!
+signoff run signoff/mpd_spare.toml --only lock,design,bench,coverage,mutants \
+    --out "$CI_DIR/signoff-1.4-function" > "$CI_DIR/signoff-1.4-function.log" 2>&1 &
+function_1_4_job=$!
 
-# ============================================================================
-# Release 1.2 flow, in the background beside release 1.0
-# ============================================================================
-
-# The grade's flow and its checks run in a subshell of their own, which
-# leaves its pass and fail counts in a file.
-(
-    passed=0
-    failed=0
-    step fast-flow make fast-final
-    step fast-check-floorplan make fast-check-floorplan
-    step fast-early signoff run signoff/mpd_fast.toml --early build/fast/flow/4_place.def \
-        --out "$CI_DIR/signoff-1.2-early"
-    step fast-flow-gate make fast-flow-gate
-    step fast-equiv make fast-equiv
-    step fast-scan-sim make fast-scan-sim SCAN_DB=build/fast/flow/final.odb
-    step fast-xcheck make fast-xcheck
-    echo "$passed $failed" > "$CI_DIR/fast.counts"
-) > "$CI_DIR/fast.log" 2>&1 &
-fast_job=$!
+# Releases 1.3 and 1.4 lay out one netlist, made once before their lanes.
+step lp-synth make lp-synth
 
 # ============================================================================
 # Release 1.3 flow, in the background beside release 1.0
 # ============================================================================
 
+# Each lane runs in a subshell of its own, which leaves its pass and fail
+# counts in a file.
 (
     passed=0
     failed=0
@@ -96,6 +76,29 @@ fast_job=$!
     echo "$passed $failed" > "$CI_DIR/lp.counts"
 ) > "$CI_DIR/lp.log" 2>&1 &
 lp_job=$!
+
+# ============================================================================
+# Release 1.4 flow, in the background beside release 1.0
+# ============================================================================
+
+(
+    passed=0
+    failed=0
+    step spare-flow make spare-final
+    step spare-check-floorplan make spare-check-floorplan
+    step spare-early signoff run signoff/mpd_spare.toml --early build/spare/flow/4_place.def \
+        --out "$CI_DIR/signoff-1.4-early"
+    step spare-flow-gate make spare-flow-gate
+    step spare-equiv make spare-equiv
+    step spare-scan-sim make spare-scan-sim SCAN_DB=build/spare/flow/final.odb
+    step spare-xcheck make spare-xcheck
+    step spare-island-check make spare-island-check
+    step spare-island-check-bad make spare-island-check-bad
+    step spare-decap-report make spare-decap-report
+    step spare-decap-report-bad make spare-decap-report-bad
+    echo "$passed $failed" > "$CI_DIR/spare.counts"
+) > "$CI_DIR/spare.log" 2>&1 &
+spare_job=$!
 
 # ============================================================================
 # Release 1.0 flow at full size through detailed routing
@@ -143,10 +146,9 @@ job_result() {
 
 job_result signoff-function "$function_job" "$CI_DIR/signoff-function.log"
 job_result signoff-1.0-bench "$bench_1_0_job" "$CI_DIR/signoff-1.0-bench.log"
-job_result signoff-1.2-function "$function_1_2_job" "$CI_DIR/signoff-1.2-function.log"
-job_result signoff-1.3-function "$function_1_3_job" "$CI_DIR/signoff-1.3-function.log"
+job_result signoff-1.4-function "$function_1_4_job" "$CI_DIR/signoff-1.4-function.log"
 
-# The steps of releases 1.2 and 1.3, with their counts
+# The steps of releases 1.3 and 1.4, with their counts
 # lane_counts NAME PID
 lane_counts() {
     wait "$2"
@@ -161,11 +163,11 @@ lane_counts() {
     fi
 }
 
-lane_counts fast "$fast_job"
 lane_counts lp "$lp_job"
+lane_counts spare "$spare_job"
 
 # ============================================================================
-# Outline and pins of releases 1.2 and 1.3
+# Outline and pins of releases 1.3 and 1.4
 # ============================================================================
 
 # Each frozen check compares a layout with the release 1.0 layout of this
@@ -180,8 +182,8 @@ frozen_check() {
     signoff run "$1" --only frozen --out "$2"
 }
 
-step fast-frozen frozen_check signoff/mpd_fast.toml "$CI_DIR/signoff-1.2-frozen"
 step lp-frozen frozen_check signoff/mpd_lp.toml "$CI_DIR/signoff-1.3-frozen"
+step spare-frozen frozen_check signoff/mpd_spare.toml "$CI_DIR/signoff-1.4-frozen"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -47,7 +47,38 @@ proc save_picture {path} {
 foreach control {Layers/M8 Layers/M9 Layers/V7 Layers/V8 Nets/Power Nets/Ground} {
     gui::set_display_controls $control visible false
 }
+
+# Cells whose names match LAYOUT_HIGHLIGHT, such as the spare islands, are
+# drawn in the first highlight colour.
+if {[info exists ::env(LAYOUT_HIGHLIGHT)] && $::env(LAYOUT_HIGHLIGHT) ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::env(LAYOUT_HIGHLIGHT) [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 0
+        }
+    }
+}
 save_picture $layout_png
+
+# A picture of the cells alone with the masters that match LAYOUT_MASTERS,
+# such as the decaps, in the second highlight colour
+if {[info exists ::env(LAYOUT_MASTERS)] && $::env(LAYOUT_MASTERS) ne ""} {
+    gui::clear_highlights -1
+    foreach control {Layers/* Nets/*} {
+        gui::set_display_controls $control visible false
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::env(LAYOUT_MASTERS) [[$inst getMaster] getName]]} {
+            gui::highlight_inst [$inst getName] 1
+        }
+    }
+    save_picture ${stem}_masters.png
+    foreach control {Layers/* Nets/*} {
+        gui::set_display_controls $control visible true
+    }
+    foreach control {Layers/M8 Layers/M9 Layers/V7 Layers/V8 Nets/Power Nets/Ground} {
+        gui::set_display_controls $control visible false
+    }
+}
 
 # ============================================================================
 # Congestion
