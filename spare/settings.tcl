@@ -28,9 +28,11 @@ set spare_aim           20.0
 # Routing
 # ============================================================================
 
-# Decap cells of the LVT flavour, largest first, with their capacitance
-# from spare/decap_cells.csv at TT
+# Decap cells of the LVT flavour, with their capacitance from
+# spare/decap_cells.csv at TT, in 40% of the whitespace. Each bin of the
+# M6 and M7 strap pitch takes its part in proportion to its cells' power.
 set decap_share         0.40
+set decap_bin           10.8
 set decap_table         spare/decap_cells.csv
 set decap_flavour       L
 set decap_masters       {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
