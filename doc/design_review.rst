@@ -301,3 +301,35 @@ B7   The flush run drew different late pieces in     Two draws sat in the argume
 B8   The wait_flushed loop ended on break            It ends on a flag in the bench of the current       make flush-probe, r35
                                                      releases; release 1.0's bench keeps its loop.
 ===  ==============================================  ==================================================  ==========================
+
+
+6 Spare cells and decaps of release 1.4
+=======================================
+
+The plan of release 1.4 (mpd Specification, section 19) carried the risks
+of the following table. Each names the run that closed it, or says that it
+stays open.
+
+===  ==============================================  ==================================================  ==========================
+ID   Risk                                            Answer                                              Closed by
+===  ==============================================  ==================================================  ==========================
+S1   An island moved to a free place leaves cells    Distances count from the placed islands, and        r39, worst 19.6 µm of 25
+     beyond the 25 µm reach                          islands are added until each cell is within 20 µm.
+S2   Repair buffers a tie net or resizes a spare     The gates and tie nets are dont_touch; island       r39, 58 complete islands
+                                                     contents are checked in the final DEF.              in the final DEF
+S3   A dont_touch spare flop stops the tree          The spare flops are left free; their clock pin is   r39, clock tree built
+     builder                                         on the tie net.
+S4   Spare flops join the scan chains                The islands are made after stitching and hold no    r39, 16 chains of release
+                                                     scan flop.                                          1.3's lengths, shift clean
+S5   Equivalence, crossings or the frozen check      Sign-off's equiv, rtl, crossings and frozen checks  r39, whole run
+     fail on the added cells                         passed with the spares in, with no entry.
+S6   Decaps' M1 breaks spacing to routed wires       Decaps are placed before detailed routing and       r39 and r40, 0 router and
+                                                     held FIRM through the ECO stage.                    DRC violations
+S7   Decaps crowd out the ECO's hold buffers and     The share is 40% of the whitespace at most; hold    r40, +34.4 ps setup at SS,
+     resizing                                        buffers 4.50%, timing met.                          +9.4 ps hold at FF
+S8   Decaps go where the grid geometry raises the    Bins of 10.8 µm take decaps in proportion to their  open: r40 follows the total
+     drop, not where the charge is drawn             cells' power.                                       charge (+0.25) but not the
+                                                                                                         cells' alone (-0.19)
+S9   The decap sizing rule cannot be met inside the  Stated in the plan; the rule places, the share      open, 48.0 pF against
+     block                                           sets the amount.                                    5.07 nF (r40)
+===  ==============================================  ==================================================  ==========================

@@ -442,7 +442,7 @@ r33    72e1427  make signoff-1.3 SIGNOFF_FLAGS=--record,     SIGNOFF PASS,
                                                              project checks
                                                              all passed
 r34    72e1427  signoff run signoff/mpd_lp.toml              SIGNOFF PASS,
-                --release, on the build of r33              32 checks, 17
+                --release, on the build of r33               32 checks, 17
                                                              faults, record
                                                              matched
 =====  =======  ===========================================  ===============
@@ -1059,3 +1059,67 @@ Target                     Does
 ``signoff-1.2``,
 ``signoff-1.0``
 =========================  ====================================================
+
+
+7 Release 1.4
+=============
+
+7.1 Change
+----------
+
+Release 1.4 is the production base of the clock-gated 1.15 GHz part: the
+netlist, clocks and settings of release 1.3, laid out afresh with 58
+spare-cell islands after the timed global placement and decap cells before
+detailed routing, in the outline, pins and pin order of release 1.0 (mpd
+Specification, section 19). A later fix can then be made in the metal
+layers alone. The ECO stage's hold aim and the ungated flop banks are those
+of release 1.3. The spare list for the ECO team is a hand-off view
+(handoff/1.4/mpd_spares.csv).
+
+.. image:: layout_1_4.png
+   :width: 480
+   :alt: placed layout of release 1.4 with its spare islands highlighted
+
+The picture is the placed layout of release 1.4 (run r40) with the spare
+islands drawn in green. The next one shows the decaps alone, in yellow,
+over the cells of the final layout.
+
+.. image:: layout_decaps_1_4.png
+   :width: 480
+   :alt: decap cells of release 1.4
+
+7.2 Status
+----------
+
+Release 1.4 is not yet signed off. A whole sign-off run of its first layout
+(r39, commit 71043a7) passed every check but record, and sign-off's slack,
+electrical, power, drc, placement, routing and ir groups and every project
+check passed on the current layout (r40, commit a1e573c). The recorded
+clean-checkout run and the release runs are still to run. Release 1.3 stays
+current until they pass.
+
+7.3 Release 1.3 against release 1.4
+-----------------------------------
+
+The following table compares the releases, with release 1.3's figures from
+r37 and release 1.4's from r40.
+
+=========================  ==================  ==================
+Figure                     Release 1.3         Release 1.4
+=========================  ==================  ==================
+Placed cells               96,644              96,645
+Spare islands, cells       0                   58, 754
+Decap share of whitespace  0                   38.4% (48.0 pF)
+Utilization, no fill       70.5%               70.7%
+Power, workload at TT      143.13 mW           143.05 mW
+Setup at SS, hold at FF    +39.6, +9.5 ps      +34.4, +9.4 ps
+Static IR drop, VDD        1.66%               1.66%
+Wire length                -                   804,563 µm
+Hold buffers               4.74%               4.50%
+=========================  ==================  ==================
+
+The power changes by -0.08 mW in all. The spares draw leakage alone, since
+their inputs are tied, and sign-off counts nothing for the decaps, which
+have no Liberty view; their gate leakage by SPICE is about 0.2 µW. The rest
+of the change comes from the relegalized placement and the rebuilt trees
+and repairs.

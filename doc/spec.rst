@@ -1549,3 +1549,154 @@ During a reset the enables are deasserted by their reset registers, so the
 macros receive no edge, which they did not use before either. Sign-off
 times the gates in both modes, and the shift simulation of every chain runs
 on the routed netlist with the gates in place.
+
+
+19 Spare cells and decaps of release 1.4
+========================================
+
+Release 1.4 is the production base of the clock-gated 1.15 GHz part. It
+carries the function, clocks and netlist of release 1.3 and adds spare-cell
+islands, so that a later logic fix can be made in the metal layers alone,
+and decap cells in the whitespace. Every target of sections 17 and 18
+stands, in the outline, pins and pin order of release 1.0.
+
+19.1 Build
+----------
+
+The netlist of release 1.3 is laid out afresh with the flow and settings of
+release 1.3, and the two additions are steps of its placement and routing
+stages. The flow is deterministic, so every stage up to the timed global
+placement gives exactly the placement of release 1.3. The islands then go in
+before legalization and the decaps before detailed routing, and the clock
+trees, repairs and routes are built around them. This was preferred to
+adding both to the routed database of release 1.3 for three reasons. The
+decaps carry M1 shapes beyond their rails and must be placed before the
+router draws its wires, so a routed database would have to be routed again
+in any case. An island dropped into a legal placement pushes its neighbours
+aside, which moves cells on timed paths after the tree and the hold repair
+were built for them. Last, a fresh layout takes about five minutes, and its
+difference from release 1.3 is confined to what follows the global
+placement.
+
+19.2 Spare plan
+---------------
+
+An island holds the cells of the following table, all in LVT, the flavour of
+79,031 of the 87,255 placed cells of release 1.3. The library has no 2:1
+multiplexer, so an AO22 stands in, with one of the island's inverters on the
+select. The 13 cells stand in two abutting rows of about 3.0 µm (1.59 µm²).
+
+=========  =====================  =====  ==========================================
+Kind       Cell                   Count  Typical fix
+=========  =====================  =====  ==========================================
+nand2      NAND2x1_ASAP7_75t_L    2      a missing qualifier on an enable or a valid
+nor2       NOR2x1_ASAP7_75t_L     2      a missing term of a clear or an error
+inv        INVx1_ASAP7_75t_L      2      an inverted condition, the mux select
+aoi22      AOI22x1_ASAP7_75t_L    1      a two-term select or a set-clear term
+xor2       XOR2x1_ASAP7_75t_L     1      a polarity or a compare bit
+mux2       AO22x1_ASAP7_75t_L     1      a choice between two sources
+buf        BUFx2_ASAP7_75t_L      1      a long or slow net after a reconnection
+dff        DFFHQNx1_ASAP7_75t_L   2      a flag delayed by one cycle, a held bit
+tielo      TIELOx1_ASAP7_75t_L    1      the tie of the island's inputs
+=========  =====================  =====  ==========================================
+
+The mix follows the fixes that this block is likely to need. Its datapaths
+are 512 bits wide and a fix there would not fit in spares anyway, while its
+control logic (the context, discard and overload lists, the flush and the
+admission credit) is where the design review found its faults: a wrong
+qualifier, a missing term or a flag one cycle late. Two flops an island
+allow a state bit and its pipeline stage.
+
+The islands are placed by the following rule.
+
+1. One island at the centroid of each named register group: the 89 APB
+   registers (u_ctrl.u_apb) at the south, on apb_clk, and the 1,640
+   registers of the submission buffer's read side (u_sb.u_read) at the east,
+   on qe_clk. The core_clk logic fills the rest of the core.
+2. One island on each square of a 27 µm grid that holds cells, at the
+   centroid of those cells.
+3. While any cell is more than 20 µm from an island's centre, one more
+   island at the furthest cell. The distances count from where each island
+   was placed, and the 5 µm up to the 25 µm reach are left to legalization.
+
+Each island goes to the nearest place where both rows lie inside one row
+piece and clear of taps and other islands, and stays FIRM, so that
+legalization moves the logic round it. The tie cell drives every input of
+its island, the flops' D and CLK included, and the outputs stay open. The
+gates and the tie net are dont_touch, so that repair neither resizes the
+gates nor buffers the tie net. The flops are left free, since a dont_touch
+flop stops the clock tree builder, which never reaches them because their
+clock pin is on the tie net. The islands are created after the scan chains
+are stitched, and the spare flops are not scan flops, so the 16 chains keep
+the lengths of release 1.3.
+
+A spare flop used by a fix is clocked from the nearest leaf net of its
+domain's tree: the ECO disconnects its CLK from the tie net and connects it
+to a leaf buffer's output within the island's reach. The load of one flop's
+clock pin moves that leaf's arrival by well under a picosecond. The flop has
+no reset, so a fix that needs one gates D with the domain's synchronized
+reset, and the flop stays outside the chains, which the ECO must state.
+
+19.3 Decap plan
+---------------
+
+The decap cells are the kit's DECAPx1 to DECAPx10 in LVT. Their capacitance
+and leakage were simulated from the kit's extracted netlists and transistor
+models (scripts/decap_cells.py, spare/decap_cells.csv), as the following
+table shows at TT (0.7 V, 25 C). The capacitance is that of a 20 mV supply
+step, and the leakage is almost all gate current. The other flavours are
+within 1% in capacitance, and LVT leaks less than SLVT and continues the
+implant of most neighbours.
+
+=========  ========  ===========  ===========  ============
+Cell       Area µm²  Cap fF (TT)  fF/µm² (TT)  Leakage (TT)
+=========  ========  ===========  ===========  ============
+DECAPx1    0.058     0.566        9.7          2.3 pW
+DECAPx2    0.087     1.146        13.1         4.6 pW
+DECAPx4    0.146     2.215        15.2         9.2 pW
+DECAPx6    0.204     3.285        16.1         13.4 pW
+DECAPx10   0.321     5.420        16.9         23.6 pW
+=========  ========  ===========  ===========  ============
+
+The sizing rule takes the charge that a region draws in one core cycle,
+Q = P × T / V, from sign-off's power report on the workload at TT (the gated
+macro clock pins and arrays with the macro power of the limits, the clock
+trees and gates, and the logic), and asks for C = Q / ΔV of decoupling, with
+a droop budget ΔV of 35 mV (5% of 0.7 V) on top of the 3% static drop. On
+release 1.3's power report (143.1 mW) the whole core draws 178 pC a cycle
+and the rule asks for 5.1 nF, while decaps in every µm² of the whitespace
+would give about 0.14 nF. The block cannot hold the charge of a cycle, which
+must come from the chip's grid and package, and its decaps take the fast
+part of the current at the clock edges near where it is drawn. So the rule
+sets where the capacitance goes rather than how much, and the amount is a
+share of the whitespace that leaves room for later placement repairs.
+
+The decaps are placed after the repairs on the global routes and before
+detailed routing. The core is cut into bins of 10.8 µm, the pitch of the M6
+and M7 straps, and each bin takes a part of 40% of the whitespace in
+proportion to the power of its standard cells in the routing session's
+power analysis (its clocks, and the default activity elsewhere), up to the
+bin's free area. The clock gates carry the macro clock pins that they
+drive, so the gated branches, the leaf buffers and the dense logic weigh
+most. Each gap of a bin takes the largest decap that fits first. Narrow gaps
+and full bins leave the placed share a little below the aim. The decaps are
+FIRM, so that the ECO stage's legalization leaves their M1 where the router
+found it, and the rest of the whitespace takes plain fillers. A first
+layout placed the decaps by the layout tool's insertion in the order of the
+static drop, which follows the grid's geometry more than the current: on
+sign-off's workload power its tiles that drew the most charge got the
+fewest decaps (run r39).
+
+19.4 Checks
+-----------
+
+Two project checks read the final DEF. make spare-island-check measures the
+worst distance from any logic cell's centre to the centre of the nearest
+island that holds every kind, against 25 µm, the distance from each named
+register group's centroid to its nearest island, against 10 µm, and the
+contents of every island. make spare-decap-report gives the decap count,
+area and share of the whitespace, against one third, and checks that fill
+closes the rows. Each fails on its bad input (make spare-island-check-bad,
+make spare-decap-report-bad), and sign-off plants both as project faults.
+The hand-off adds the spare list (mpd_spares.csv) with every spare cell's
+name, island, kind, master, place and orientation.

@@ -66,6 +66,11 @@ r37   releases 1.1 and 1.3 whole       sign-off   +29.2       0         +8.6    
       sign-off, bench closure; 1.3:               +39.6       0         +9.5
 r38   releases 1.1 and 1.3 release     sign-off   +29.2       0         +8.6        0         0      32,361     422a9b4
       runs; 1.3:                                  +39.6       0         +9.5
+r39   release 1.4 first layouts and    sign-off   +52.8       0         +9.4        0         0      32,361     71043a7
+      whole sign-off, drop-guided
+      decaps
+r40   release 1.4, decaps by power     sign-off   +34.4       0         +9.4        0         0      32,361     a1e573c
+      in bins, sign-off groups
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
 For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33, r34, r37 and r38 the setup and hold
@@ -142,5 +147,6 @@ diagnosis, the fix and the figures before and after.
 - ``r35_bench_gaps.rst``
 - ``r36_second_draw.rst``
 - ``r37_bench_signoff.rst``, r37 and r38
+- ``r39_spares_decaps.rst``, r39 and r40
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
 - ``release_1_2_vs_1_3.rst``, release 1.2 against release 1.3
