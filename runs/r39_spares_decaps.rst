@@ -76,6 +76,12 @@ densest logic tiles have the least whitespace and fill their bins. At the
 scale of the 55 µm tiles the weighting is therefore weak, and it is listed
 as open. The rule's need is 5.07 nF against 48.0 pF placed (0.95%).
 
+CI
+==
+
+A fresh clone of a1e573c passed .ci/run with an empty HOME: 42 passed, 0
+failed, in 20.3 minutes, with the release 1.4 lane and its frozen check.
+
 Not run
 =======
 
