@@ -75,6 +75,8 @@ By region, r40's decaps follow the total charge (correlation +0.25 over
 densest logic tiles have the least whitespace and fill their bins. At the
 scale of the 55 µm tiles the weighting is therefore weak, and it is listed
 as open. The rule's need is 5.07 nF against 48.0 pF placed (0.95%).
+scripts/decap_regions.py fails when the power table is of another layout
+(r39's table against r40's DEF: 62,082 components not in the power table).
 
 CI
 ==

@@ -12,7 +12,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from decap_report import CheckError, footprints, read_def, read_lef  # noqa: E402
+from def_reader import CheckError, footprints, read_def, read_lef  # noqa: E402
 
 MACRO = re.compile(r"(fakeram|fakeregfile)")
 CLOCK_CELL = re.compile(r"^ICG")
