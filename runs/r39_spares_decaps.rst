@@ -83,6 +83,8 @@ CI
 
 A fresh clone of a1e573c passed .ci/run with an empty HOME: 42 passed, 0
 failed, in 20.3 minutes, with the release 1.4 lane and its frozen check.
+After the readers of the check scripts were joined in one module, a fresh
+clone of a4bc20f passed again: 42 passed, 0 failed, in 23.0 minutes.
 
 Not run
 =======
