@@ -93,9 +93,12 @@ high. The controller then holds the beat until it is accepted.
 tlp_ready is high only while every beat between the port and the merge stage,
 and the beat that may be accepted at the coming edge, would still find a free
 context if each of them opened a new one. Under a stream of beats that open
-contexts, every one of the NUM_CONTEXTS contexts can be opened. While at least
-7 contexts are free and no table operation runs, tlp_ready stays high and a
-beat is accepted every cycle, whether it opens a context or hits one.
+contexts, every one of the NUM_CONTEXTS contexts can be opened. With no beat
+in flight, tlp_ready is high only while at least 3 contexts are free, so a
+piece that would complete an open doorbell waits at the port while fewer are
+free. While at least 7 contexts are free and no table operation runs,
+tlp_ready stays high and a beat is accepted every cycle, whether it opens a
+context or hits one.
 
 2.2 Header
 ----------
@@ -280,9 +283,13 @@ opened its context.
 
 A tick occurs every PRESCALE + 1 core cycles. Each open context counts ticks
 from its opening and from each hit, and is expired when its count reaches
-LIMIT. LIMIT 0 disables the timeout. The tick does not advance while an
-eligible complete context waits for a submission slot. Complete contexts never
-expire.
+LIMIT. LIMIT 0 disables the timeout, and a doorbell that is never completed
+then holds its context until a table write drops it. The tick does not advance
+while an eligible complete context waits for a submission slot. Complete
+contexts never expire. A TIMEOUT write restarts neither the tick nor the
+discard tick of section 5.3, so the next of each comes within the new
+PRESCALE + 1 of the cycles it counts, and open contexts keep their counts
+against the new LIMIT.
 
 An expired context is flushed when one of the 4 discard-list entries is free,
 or when every entry is in use and tlp_ready is held low because too few
@@ -300,6 +307,11 @@ receives no piece for LIMIT × (PRESCALE + 1) cycles is expired, counting only
 cycles in which the tick runs. At the reset values these are 14,336 and 15,360
 core cycles, or 13.6 µs and 14.6 µs.
 
+A context expires at the edge that ends the tick bringing its count to LIMIT,
+and is flushed at the earliest in the next cycle. If the flush does not wait, a
+piece accepted LIMIT × (PRESCALE + 1) + 2 or more cycles in which the tick runs
+after the last one finds the context flushed.
+
 5.3 Discard and overload lists
 ------------------------------
 
@@ -307,8 +319,8 @@ A flush that finds a free discard entry moves the line tag and the missing
 bytes of the doorbell to it. A later beat with that line tag whose enabled
 bytes all lie in the missing bytes is dropped and logged as DISCARD, and its
 bytes are removed from the entry. The entry clears when no missing byte is
-left. A beat with that line tag that enables a byte the flushed doorbell held
-clears the entry and is handled as usual.
+left. A beat with that line tag that enables a byte outside the missing bytes
+left in the entry clears the entry and is handled as usual.
 
 Entries age on a discard tick, which occurs once in every PRESCALE + 1 core
 cycles in which tlp_ready is high. An entry also clears between one and two
@@ -323,10 +335,11 @@ their number. A line is listed at most once, and a flush of a listed line
 restarts its entry. A beat that does not enable all 64 bytes, hits no open
 context, has the line tag of no discard entry and has a listed line tag is
 dropped, logged as OVERLOAD and counted in OVERLOAD.DROPS. The drop restarts
-the entry. A listed line clears at the second discard tick after the flush
-that listed it or after its last restart. A beat that reaches the merge stage
-in the cycle after the flush already sees the line, and OVERLOAD.LISTED counts
-it two core cycles after the flush.
+the entry, and any other beat to the line leaves it as it is. A listed line
+clears at the second discard tick after the flush that listed it or after its
+last restart. A beat that reaches the merge stage in the cycle after the flush
+already sees the line, and OVERLOAD.LISTED counts it two core cycles after the
+flush.
 
 A flush that finds the overload list full as well, for a line not yet listed,
 sets the OVERLOAD flag one cycle after the flush, and OVERLOAD.ACTIVE shows
@@ -337,9 +350,18 @@ clears at the second discard tick after its last restart.
 
 A beat that enables all 64 bytes, a beat that hits an open context and a beat
 with the line tag of a discard entry are never dropped as OVERLOAD. A good
-split doorbell can therefore be dropped only after a context expired while
-every context was taken and every discard entry was in use, and then only if
-it goes to a listed line or meets the OVERLOAD flag.
+split doorbell is dropped as OVERLOAD only after an expired context was
+flushed while every discard entry was in use and tlp_ready was held low for
+lack of contexts, and then only if it goes to a listed line or meets the
+OVERLOAD flag.
+
+Unlike the discard tick, the timeout counts the cycles in which tlp_ready is
+held low for lack of contexts, so a doorbell whose later pieces wait at the
+port can be flushed as TIMEOUT. With LIMIT 0 a port held in this way stays
+held until a table write drops the open contexts (section 5.4). Delivery of
+every good split doorbell is therefore assured only while at most
+NUM_CONTEXTS - 3 doorbells are in progress at once (section 2.1), each counted
+from its first piece until it leaves, and LIMIT is 0 or at least 2.
 
 A zero-length write that passes the checks is dropped before it reaches either
 list (section 3). Its empty mask lies inside any missing bytes, but it is never
@@ -489,8 +511,8 @@ PASID, PASID_PRESENT  from the prefix         0, 0                  from the pre
 ====================  ======================  ====================  ========================  ==========================
 
 apb_irq is high while IRQ_EN is 1 and the log holds records. The condition is
-passed through a synchronizer into apb_clk, so apb_irq follows the log a few
-apb_clk cycles late and may stay high for a few cycles after the last pop.
+passed through a synchronizer into apb_clk, so apb_irq follows the log within
+4 apb_clk cycles and may stay high for as long after the last pop.
 
 9 APB
 =====
@@ -591,9 +613,11 @@ their domains leave reset.
 The pointer clear runs when the core domain sees the qe reset while it is in
 reset itself, as at power-on or when the two resets overlap. While it runs,
 STATUS.PTR_CLEAR is 1, no slot is written and sq_valid is low, and beats that
-are accepted wait in their contexts. Slots not delivered when it starts are
-lost. No slot is ever delivered twice. Resets that overlap briefly may or may
-not start the clear, and in either case the two pointers stay consistent.
+are accepted wait in their contexts. The qe side answers the pointer clear in
+reset too, so PTR_CLEAR falls whether or not qe_rst_n is still low. Slots not
+delivered when it starts are lost. No slot is ever delivered twice. Resets
+that overlap briefly may or may not start the clear, and in either case the
+two pointers stay consistent.
 
 12 Requests that meet
 =====================

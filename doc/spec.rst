@@ -327,8 +327,8 @@ Each entry has a valid bit, a tag, an interface number, a missing-byte mask
 and an aged bit. It is checked before the context match. A beat with an
 entry's tag whose bytes all lie in the missing mask is dropped and logged as
 DISCARD, and its bytes are removed from the mask. The entry clears when the
-mask becomes empty. A beat that overlaps bytes the flushed doorbell held clears
-the entry and is handled as usual.
+mask becomes empty. A beat that enables a byte outside what is left of the
+missing mask clears the entry and is handled as usual.
 
 Entries age on a discard tick. A second prescaler counts only the core cycles
 in which tlp_ready is high, and gives a discard tick when it reaches
@@ -416,7 +416,10 @@ they were written. The second piece of a split doorbell arrives within one tick
 period of un-held time after the first, that is, within PRESCALE + 1 core
 cycles in which tlp_ready is high. The tick period is far longer than the
 pipeline. Software writes a page or interface entry that admits a requester
-only when no doorbell of that requester to that page is in flight.
+only when no doorbell of that requester to that page is in flight. Delivery of
+every doorbell sent in this way is assured only while at most
+NUM_CONTEXTS - 3 doorbells are in progress and LIMIT is 0 or at least 2 (mpd
+Interface Specification, section 5.3).
 
 Under these conditions the models confirmed the rules of sections 6 and 7 at
 3 and 4 contexts. They also found two cases that the earlier rules did not
