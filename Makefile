@@ -275,7 +275,7 @@ check-floorplan-bad: $(FLOW_BUILD)/4_place.odb
 # Clock targets
 # ============================================================================
 
-.PHONY: cts clock-report clock-report-bad
+.PHONY: cts clock-report clock-report-bad clock-report-eco-hold
 
 CLOCK_DB ?= $(FLOW_BUILD)/5_cts.odb
 
@@ -312,6 +312,34 @@ clock-report-bad: $(CLOCK_DB)
 	    echo "clock-report passed a schedule with a moved offset"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_BUILD)/bad/clock_report.log
 	@echo "clock-report rejects the moved offset"
+
+# A copy of the database whose hold buffers carry the ECO stage's names
+# (eco_hold<N>) must give the hold-buffer line of the database itself, and
+# must fail the target with the limit at 0 %.
+ECO_HOLD_DIR := $(FLOW_BUILD)/bad/eco_hold
+
+clock-report-eco-hold: $(CLOCK_DB)
+	@rm -rf $(ECO_HOLD_DIR)
+	@mkdir -p $(ECO_HOLD_DIR)
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_COPY=$(ECO_HOLD_DIR)/renamed.odb $(PNR) $(PNR_FLAGS) tests/clock/eco_hold_names.tcl \
+	    > $(ECO_HOLD_DIR)/rename.log 2>&1 || { tail -n 20 $(ECO_HOLD_DIR)/rename.log; exit 1; }
+	@grep "^eco_hold_names:" $(ECO_HOLD_DIR)/rename.log
+	@for db in named:$(CLOCK_DB) renamed:$(ECO_HOLD_DIR)/renamed.odb; do \
+	    CLOCK_CORNER=ss CLOCK_DB=$${db#*:} CLOCK_OFFSETS=$(ECO_HOLD_DIR)/offsets_$${db%%:*}.csv SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
+	        $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(ECO_HOLD_DIR)/$${db%%:*}.log 2>&1; \
+	    grep -E "^(PASS|FAIL) hold buffers" $(ECO_HOLD_DIR)/$${db%%:*}.log > $(ECO_HOLD_DIR)/$${db%%:*}.line \
+	        || { echo "clock-report-eco-hold: no hold-buffer line for $${db#*:}"; exit 1; }; \
+	done
+	@cat $(ECO_HOLD_DIR)/renamed.line
+	@cmp -s $(ECO_HOLD_DIR)/named.line $(ECO_HOLD_DIR)/renamed.line \
+	    || { echo "clock-report-eco-hold: the renamed buffers change the hold-buffer line"; exit 1; }
+	@if CLOCK_CORNER=ss CLOCK_DB=$(ECO_HOLD_DIR)/renamed.odb CLOCK_OFFSETS=$(ECO_HOLD_DIR)/offsets_limit.csv \
+	    SKEW_SCHEDULE=$(SKEW_SCHEDULE) CLOCK_HOLD_AREA_LIMIT=0 $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl \
+	    > $(ECO_HOLD_DIR)/limit.log 2>&1; then \
+	    echo "clock-report-eco-hold: passed eco_hold buffers against a limit of 0 %"; exit 1; fi
+	@grep -E "^FAIL hold buffers" $(ECO_HOLD_DIR)/limit.log \
+	    || { echo "clock-report-eco-hold: the limit of 0 % did not fail the hold-buffer line"; exit 1; }
+	@echo "clock-report counts the eco_hold buffers"
 
 # ============================================================================
 # Risk report
@@ -434,7 +462,9 @@ gate_database = $$(ls -t $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/[0-9]_*.odb 2>/de
 # One session a corner. Each prints one PASS or FAIL line an item into its
 # results file, and a FAIL passes only if signoff/pending lists it.
 # Input ports that the design leaves unread, from the structure allow-list
-GATE_UNREAD_INPUTS = $$(python3 -c 'import tomllib; c = tomllib.load(open("signoff/mpd.toml", "rb")); \
+# of the release's sign-off configuration
+GATE_CONFIG ?= signoff/mpd.toml
+GATE_UNREAD_INPUTS = $$(python3 -c 'import tomllib; c = tomllib.load(open("$(GATE_CONFIG)", "rb")); \
     print(" ".join(n for a in c.get("allow", []) if a["what"] == "unread_input" for n in a["names"]))')
 
 define run_gate
@@ -863,8 +893,6 @@ ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_COPIED   := rtl tb model
 ECO_JSON     := eco/design.json
 
-include tools/eco.mk
-
 .PHONY: eco-src eco-bench
 
 $(ECO_DIR)/src.stamp: FORCE
@@ -939,174 +967,34 @@ flush-probe-bad: $(PROBE_DIR)/verilator.log $(PROBE_DIR)/team.log
 # Release 1.1 layout
 # ============================================================================
 
-# The registers whose next state the patch changes: the decode reason and
-# the page entry select, which follow the MALFORMED rule, and the check
-# stage's pass, which drops a zero-length write. The equivalence check of
-# the result against the patched RTL fails if one is missing.
-ECO_REGISTERS := u_front.u_ingress.decode_reason* u_front.u_ingress.decode_entry_select* \
-                 u_front.u_lookup.chk_valid*
-ECO_FLOW      := $(ECO_DIR)/flow
-ECO_CONE      := $(ECO_DIR)/cone.tcl
-ECO_LEFS      := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                 $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
-ECO_LIBERTY   := $(foreach vt,L SL R,$(foreach group,AO OA SIMPLE INVBUF, \
-                     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
+# The patched sources at the core period of release 1.0, synthesized and
+# laid out afresh with the flow of release 1.0, in its outline and pins.
+# make eco-gds, eco-check-floorplan and so on run the target of the same
+# name so. The skew schedule is that of release 1.0 in a file of its own,
+# whose as-built columns the clock report of release 1.1 writes.
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_SETTINGS := eco/settings.tcl
+ECO_SCHEDULE := signoff/skew_schedule_eco.csv
+ECO_RTL_LIST  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
+ECO_VARS      = FLOW_BUILD=$(ECO_FLOW) NETLIST=$(ECO_DIR)/synth/mpd_synth.v \
+                SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_LIST)" DESIGN_JSON=$(ECO_JSON) \
+                FLOW_GRADE=$(ECO_SETTINGS) FLOW_GRADE_INPUTS="$(ECO_SETTINGS) $(FAST_PIN_TABLE)" \
+                SKEW_SCHEDULE=$(ECO_SCHEDULE) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_COMMIT=handoff/1.1 \
+                GATE_DIR=$(ECO_DIR)/gate GATE_CONFIG=signoff/mpd_eco.toml SCAN_DIR=$(ECO_DIR)/scan XCHECK_DIR=$(ECO_DIR)/xcheck \
+                EQUIV_DIR=$(ECO_DIR)/equiv BENCH_DIR=$(ECO_DIR)/bench RISK_DIR=$(ECO_DIR)/risk \
+                HOLDBUF_DIR=$(ECO_DIR)/holdbuf RISK_SPEC= DOC_PICTURE=doc/layout_1_1.png \
+                DOC_PICTURE_ROUTED=doc/layout_routed_1_1.png
 
-.PHONY: eco-cone eco-layout eco-gds
+eco-%: $(ECO_SRC)/done FORCE
+	@$(MAKE) --no-print-directory $* $(ECO_VARS)
 
-# The cones of the patched netlist, the bounds of the ECO derived from them,
-# and the part of the cones that the routed design lacks, with the routed
-# nets that it reads.
-$(ECO_CONE) $(ECO_DIR)/cone.rpt &: $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.odb eco/cone.py
-	python3 eco/cone.py --new $(ECO_SYNTH_NETLIST) --routed $(FLOW_BUILD)/final.v \
-	    --registers $(ECO_REGISTERS) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
-	    --tcl $(ECO_CONE) --report $(ECO_DIR)/cone.rpt
-
-eco-cone: $(ECO_CONE)
-
-eco_stamp_inputs.eco   := $(ECO_CONE) $(FLOW_BUILD)/final.odb $(FLOW_SDC) eco/layout.tcl flow/settings.tcl \
-                          flow/cts_common.tcl flow/route_common.tcl
-eco_stamp_inputs.fill  := $(ECO_FLOW)/eco.stamp flow/settings.tcl flow/route_common.tcl flow/fill.tcl
-eco_stamp_inputs.final := $(ECO_FLOW)/fill.stamp $(SDC) flow/settings.tcl flow/cts_common.tcl \
-                          flow/route_common.tcl flow/final.tcl scripts/slack_report.tcl constraints/mpd_shift.sdc
-eco_stamp_inputs.gds   := $(ECO_FLOW)/final.stamp scripts/gds_merge.py
-
-$(ECO_FLOW)/%.stamp: FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(PNR) $(FLOW_HOME)"; sha256sum $(eco_stamp_inputs.$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_FLOW)/eco.stamp:   $(ECO_CONE) $(FLOW_BUILD)/final.odb
-$(ECO_FLOW)/fill.stamp:  $(ECO_FLOW)/7_eco.odb
-$(ECO_FLOW)/final.stamp: $(ECO_FLOW)/8_fill.odb
-$(ECO_FLOW)/gds.stamp:   $(ECO_FLOW)/final.odb
-
-# $(call run_eco_stage,NAME,SCRIPT,ENVIRONMENT)
-define run_eco_stage
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@echo "eco stage $(1)"
-	@start=$$(date +%s); \
-	if ! FLOW_BUILD=$(ECO_FLOW) $(3) $(PNR) $(PNR_FLAGS) $(2) > $(ECO_FLOW)/logs/$(1).log 2>&1; then \
-	    tail -n 30 $(ECO_FLOW)/logs/$(1).log; exit 1; fi; \
-	echo "eco stage $(1) took $$(( $$(date +%s) - start )) s"
-endef
-
-# The ECO starts from the routed release 1.0 database, with the flow
-# constraints of both modes. Fill and the final stage are those of the flow.
-$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/eco.stamp
-	$(call run_eco_stage,7_eco,eco/layout.tcl,ECO_START=$(FLOW_BUILD)/final.odb ECO_SDC=$(FLOW_SDC) ECO_CONE=$(ECO_CONE))
-
-$(ECO_FLOW)/8_fill.odb: $(ECO_FLOW)/fill.stamp
-	$(call run_eco_stage,8_fill,flow/fill.tcl,)
-
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.stamp
-	$(call run_eco_stage,final,flow/final.tcl,)
-	$(call run_eco_stage,slack_report_func_ss,scripts/slack_report.tcl,SLACK_CORNER=ss SLACK_MODE=func)
-	$(call run_eco_stage,slack_report_func_ff,scripts/slack_report.tcl,SLACK_CORNER=ff SLACK_MODE=func)
-	$(call run_eco_stage,slack_report_shift_ss,scripts/slack_report.tcl,SLACK_CORNER=ss SLACK_MODE=shift)
-	$(call run_eco_stage,slack_report_shift_ff,scripts/slack_report.tcl,SLACK_CORNER=ff SLACK_MODE=shift)
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
-	@mkdir -p $(ECO_FLOW)/logs
-	@echo "eco stage gds"
-	@if ! $(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_FLOW)/final.def --top mpd --tech $(GDS_TECH) \
-	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
-	    > $(ECO_FLOW)/logs/gds.log 2>&1; then tail -n 30 $(ECO_FLOW)/logs/gds.log; exit 1; fi
-
-eco-layout: $(ECO_FLOW)/final.odb
-eco-gds: $(ECO_FLOW)/final.gds
-
-# ============================================================================
-# Release 1.1 checks
-# ============================================================================
-
-# The project's own checks of release 1.0, each run on the ECO's database
-# with the same scripts, constraints and targets. Results go under
-# build/eco, and the committed skew schedule is only read.
-.PHONY: eco-clock-report eco-check-floorplan eco-flow-gate eco-equiv eco-xcheck eco-scan-sim \
-        eco-handoff eco-handoff-check eco-handoff-commit eco-checks
-
-ECO_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
-
-# The tree is that of release 1.0, so its report and offsets must hold as
-# they did, with the cone loads on the clock nets' neighbours.
-eco-clock-report: $(ECO_FLOW)/final.odb
-	@mkdir -p $(ECO_DIR)/clock
-	@cp $(SKEW_SCHEDULE) $(ECO_DIR)/clock/skew_schedule.csv
+# The checks of release 1.1 on its routed database, as for release 1.0
+.PHONY: eco-checks
+eco-checks: $(ECO_SRC)/done
 	@failed=0; \
-	for corner in ss ff; do \
-	    offsets=$(ECO_DIR)/clock/clock_offsets_$$corner.csv; \
-	    log=$(ECO_DIR)/clock/clock_report_$$corner.log; \
-	    rm -f $$offsets; \
-	    FLOW_BUILD=$(ECO_FLOW) CLOCK_CORNER=$$corner CLOCK_DB=$(ECO_FLOW)/final.odb CLOCK_OFFSETS=$$offsets \
-	        SKEW_SCHEDULE=$(ECO_DIR)/clock/skew_schedule.csv \
-	        $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-	    grep -E "^(PASS|FAIL|INFO)" $$log; \
-	done; \
-	tclsh scripts/clock_schedule.tcl $(ECO_DIR)/clock/skew_schedule.csv \
-	    $(ECO_DIR)/clock/clock_offsets_ss.csv $(ECO_DIR)/clock/clock_offsets_ff.csv || failed=1; \
-	exit $$failed
-
-# The outline and start utilization are those of release 1.0, and the
-# placed targets are judged on the ECO's final layout.
-eco-check-floorplan: $(ECO_FLOW)/final.odb
-	@mkdir -p $(ECO_DIR)/logs
-	@failed=0; \
-	for check in floorplan:$(FLOW_BUILD)/3_pdn.def placed:$(ECO_FLOW)/final.def; do \
-	    log=$(ECO_DIR)/logs/check_$${check%%:*}.log; \
-	    CHECK_STAGE=$${check%%:*} CHECK_DEF=$${check#*:} $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
-	        > $$log 2>&1 || failed=1; \
-	    grep -E "^(PASS|FAIL|INFO|check_floorplan)" $$log; \
-	done; \
-	exit $$failed
-
-eco-flow-gate: $(ECO_FLOW)/final.odb
-	@mkdir -p $(ECO_DIR)/gate
-	@for corner in ss ff; do \
-	    rm -f $(ECO_DIR)/gate/$$corner.txt; \
-	    FLOW_BUILD=$(ECO_FLOW) $(call run_gate,$$corner,$(ECO_FLOW)/final.odb,$(ECO_DIR)/gate/$$corner.txt,$(SDC),$(ECO_DIR)/gate/$$corner.log); \
-	done; \
-	sh scripts/flow_gate_check.sh signoff/pending $(ECO_DIR)/gate/ss.txt $(ECO_DIR)/gate/ff.txt
-
-# The routed netlist of the ECO against the patched RTL, guided by the
-# synthesis of the patched RTL
-eco-equiv: $(ECO_FLOW)/final.odb $(ECO_SYNTH_NETLIST)
-	@$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_DIR)/equiv RTL_FILES="$(ECO_RTL_LIST)" \
-	    EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_NETLIST=$(ECO_FLOW)/final.v
-
-# The patched RTL and the ECO's routed netlist from X through the resets
-eco-xcheck: $(ECO_FLOW)/final.odb $(ECO_SRC)/done $(ECO_DIR)/xcheck/kit_cells_L.v $(ECO_DIR)/xcheck/kit_cells_SL.v \
-            $(XCHECK_DIR)/kit_cells_L.v tests/xcheck/reset_x_tb.sv
-	@$(call xcheck_rtl_files,$(ECO_RTL_LIST),$(ECO_DIR)/xcheck/rtl_files.f)
-	@{ ls macros/*.sv; echo $(KIT_MODELS) | tr ' ' '\n'; \
-	   echo $(ECO_DIR)/xcheck/kit_cells_L.v $(ECO_DIR)/xcheck/kit_cells_SL.v $(ECO_FLOW)/final.v \
-	        tests/xcheck/reset_x_tb.sv | tr ' ' '\n'; } > $(ECO_DIR)/xcheck/netlist_files.f
-	@failed=0; \
-	$(call run_xcheck,sim_rtl,$(ECO_DIR)/xcheck/rtl_files.f,$(ECO_DIR)/xcheck/rtl.log,patched RTL) || failed=1; \
-	$(call run_xcheck,sim_gates,$(ECO_DIR)/xcheck/netlist_files.f,$(ECO_DIR)/xcheck/netlist.log,$(ECO_FLOW)/final.v) || failed=1; \
-	exit $$failed
-
-eco-scan-sim: $(ECO_FLOW)/final.odb
-	@$(MAKE) --no-print-directory scan-sim SCAN_DB=$(ECO_FLOW)/final.odb SCAN_DIR=$(ECO_DIR)/scan
-
-# Hand-off views of release 1.1, from the ECO's database. Only the abstract
-# and the models are committed, under handoff/1.1.
-eco-handoff: $(ECO_FLOW)/final.gds
-	@$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff
-
-eco-handoff-check: $(ECO_FLOW)/final.gds
-	@$(MAKE) --no-print-directory handoff-check HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff
-
-eco-handoff-commit: $(ECO_FLOW)/final.gds
-	@$(MAKE) --no-print-directory handoff-commit HANDOFF_FLOW=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff \
-	    HANDOFF_COMMIT=handoff/1.1
-
-# Every check runs whatever the ones before gave.
-eco-checks:
-	@failed=0; \
-	for check in eco-clock-report eco-check-floorplan eco-flow-gate eco-equiv eco-xcheck eco-handoff-check \
-	             eco-scan-sim; do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { failed=1; echo "== $$check FAILED"; }; \
+	for check in "clock-report CLOCK_DB=$(ECO_FLOW)/final.odb" check-floorplan flow-gate equiv xcheck \
+	             handoff-check "scan-sim SCAN_DB=$(ECO_FLOW)/final.odb"; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(ECO_VARS) || { failed=1; echo "== $$check FAILED"; }; \
 	done; \
 	exit $$failed
 
@@ -1128,7 +1016,7 @@ FAST_VARS      = FLOW_BUILD=$(FAST_DIR)/flow NETLIST=$(FAST_DIR)/synth/mpd_synth
                  MPD_CORE_PERIOD=$(FAST_CORE_PERIOD) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) FLOW_GRADE=$(FAST_FLOW_SETTINGS) \
                  FLOW_GRADE_INPUTS="$(FAST_FLOW_SETTINGS) $(FAST_PIN_TABLE)" \
                  SKEW_SCHEDULE=$(FAST_SCHEDULE) HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_COMMIT=handoff/1.2 \
-                 GATE_DIR=$(FAST_DIR)/gate SCAN_DIR=$(FAST_DIR)/scan XCHECK_DIR=$(FAST_DIR)/xcheck \
+                 GATE_DIR=$(FAST_DIR)/gate GATE_CONFIG=signoff/mpd_fast.toml SCAN_DIR=$(FAST_DIR)/scan XCHECK_DIR=$(FAST_DIR)/xcheck \
                  EQUIV_DIR=$(FAST_DIR)/equiv BENCH_DIR=$(FAST_DIR)/bench RISK_DIR=$(FAST_DIR)/risk \
                  HOLDBUF_DIR=$(FAST_DIR)/holdbuf RISK_SPEC= DOC_PICTURE=doc/layout_1_2.png \
                  DOC_PICTURE_ROUTED=doc/layout_routed_1_2.png
@@ -1173,7 +1061,7 @@ LP_VARS  = FLOW_BUILD=$(LP_DIR)/flow NETLIST=$(LP_DIR)/synth/mpd_synth.v \
            MPD_CORE_PERIOD=$(LP_CORE_PERIOD) SYNTH_EFFORT=$(LP_SYNTH_EFFORT) FLOW_GRADE=$(LP_FLOW_SETTINGS) \
            FLOW_GRADE_INPUTS="$(LP_FLOW_SETTINGS) $(LP_PIN_TABLE)" \
            SKEW_SCHEDULE=$(LP_SCHEDULE) HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_COMMIT=handoff/1.3 \
-           GATE_DIR=$(LP_DIR)/gate SCAN_DIR=$(LP_DIR)/scan XCHECK_DIR=$(LP_DIR)/xcheck \
+           GATE_DIR=$(LP_DIR)/gate GATE_CONFIG=signoff/mpd_lp.toml SCAN_DIR=$(LP_DIR)/scan XCHECK_DIR=$(LP_DIR)/xcheck \
            EQUIV_DIR=$(LP_DIR)/equiv BENCH_DIR=$(LP_DIR)/bench RISK_DIR=$(LP_DIR)/risk \
            HOLDBUF_DIR=$(LP_DIR)/holdbuf ENABLE_DIR=$(LP_DIR)/enables RISK_SPEC= DOC_PICTURE=doc/layout_1_3.png \
            DOC_PICTURE_ROUTED=doc/layout_routed_1_3.png
@@ -1226,7 +1114,7 @@ SPARE_VARS      = FLOW_BUILD=$(SPARE_DIR)/flow NETLIST=$(LP_DIR)/synth/mpd_synth
                   MPD_CORE_PERIOD=$(LP_CORE_PERIOD) SYNTH_EFFORT=$(LP_SYNTH_EFFORT) FLOW_GRADE=spare/settings.tcl \
                   FLOW_GRADE_INPUTS="$(SPARE_INPUTS)" \
                   SKEW_SCHEDULE=$(SPARE_SCHEDULE) HANDOFF_DIR=$(SPARE_DIR)/handoff HANDOFF_COMMIT=handoff/1.4 \
-                  GATE_DIR=$(SPARE_DIR)/gate SCAN_DIR=$(SPARE_DIR)/scan XCHECK_DIR=$(SPARE_DIR)/xcheck \
+                  GATE_DIR=$(SPARE_DIR)/gate GATE_CONFIG=signoff/mpd_spare.toml SCAN_DIR=$(SPARE_DIR)/scan XCHECK_DIR=$(SPARE_DIR)/xcheck \
                   EQUIV_DIR=$(SPARE_DIR)/equiv BENCH_DIR=$(SPARE_DIR)/bench RISK_DIR=$(SPARE_DIR)/risk \
                   HOLDBUF_DIR=$(SPARE_DIR)/holdbuf ENABLE_DIR=$(SPARE_DIR)/enables RISK_SPEC= \
                   HANDOFF_SPARES=mpd_spares.csv DOC_HIGHLIGHT='^spare_' DOC_MASTERS='^DECAP' \
@@ -1303,19 +1191,15 @@ ci:
 # Sign-off
 # ============================================================================
 
-# Everything is rebuilt from the committed files to GDS: release 1.0, the
-# release 1.1 ECO on its routed database, and release 1.4, the 1.15 GHz part
-# with spares and decaps, beside them. Release 1.4 lays out the netlist of
-# release 1.3, whose sources and synthesis come first. Each current
-# release's whole sign-off run follows, then the project's own checks of the
-# targets that it does not measure, on that release's database. One whole
-# run at a time: each takes most of an hour and 36 GB. Every check runs
-# whatever the ones before gave, and the target fails if any failed.
-# SIGNOFF_FLAGS=--record writes each configuration's rows in
-# runs/signoff.csv. Releases 1.2 to 1.4 read the rebuilt release 1.0 layout
-# for their outline and pins, so signoff-1.2, signoff-1.3 and signoff-1.4
-# build that too. Releases 1.2 and 1.3 are superseded and stay buildable
-# alone.
+# Everything is rebuilt from the committed files to GDS: release 1.0, whose
+# outline and pins the others keep, and the current releases 1.1 and 1.3,
+# side by side. Each current release's whole sign-off run follows, then the
+# project's own checks of the targets that it does not measure, on that
+# release's database. One whole run at a time: each takes most of an hour
+# and 36 GB. Every check runs whatever the ones before gave, and the target
+# fails if any failed. SIGNOFF_FLAGS=--record writes each configuration's
+# rows in runs/signoff.csv. Each release's target builds release 1.0 too.
+# Releases 1.2 and 1.4 are not current and stay buildable alone.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-build-1.1 \
@@ -1324,16 +1208,17 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf build/synth $(FLOW_BUILD) $(HANDOFF_DIR) $(ECO_DIR) $(FAST_DIR) $(LP_DIR) $(SPARE_DIR)
 	$(MAKE) lp-src
-	$(MAKE) lp-synth
-	$(MAKE) signoff-build-1.1 & release_1_1=$$!; \
-	$(MAKE) spare-gds && $(MAKE) spare-handoff; status=$$?; \
+	$(MAKE) gds & release_1_0=$$!; \
+	{ $(MAKE) eco-gds && $(MAKE) eco-handoff; } & release_1_1=$$!; \
+	$(MAKE) lp-gds && $(MAKE) lp-handoff; status=$$?; \
+	wait $$release_1_0 || status=1; \
 	wait $$release_1_1 || status=1; \
 	exit $$status
 	@failed=0; \
 	signoff run signoff/mpd_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
-	signoff run signoff/mpd_spare.toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) spare-checks || failed=1; \
+	signoff run signoff/mpd_lp.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) lp-checks || failed=1; \
 	exit $$failed
 
 signoff-1.1:
@@ -1368,12 +1253,14 @@ signoff-1.4:
 	$(MAKE) spare-checks || failed=1; \
 	exit $$failed
 
-# Release 1.0 and the 1.15 GHz parts share no build folder, so their flows
+# Release 1.0 and each later release share no build folder, so their flows
 # run side by side.
 signoff-build-1.1:
-	$(MAKE) gds
-	$(MAKE) eco-gds
-	$(MAKE) eco-handoff
+	$(MAKE) eco-src
+	$(MAKE) gds & release_1_0=$$!; \
+	$(MAKE) eco-gds && $(MAKE) eco-handoff; status=$$?; \
+	wait $$release_1_0 || status=1; \
+	exit $$status
 
 signoff-build-1.2:
 	$(MAKE) eco-src

@@ -525,13 +525,42 @@ four-phase handshake, so every access has wait states. A register access takes
 about 3 core_clk cycles and 3 apb_clk cycles, and a TBL_CMD write also waits for
 its table operation. The number of wait states is not fixed.
 
-An access ends with apb_pslverr and read data 0 when the core domain is in
-reset as the access starts, as seen through the synchronized core reset
-notice. Such an access has no effect. An access during which the core domain
-enters reset also ends with apb_pslverr and read data 0, and may or may not
-have taken effect. Registers are cleared by the core reset in any case, and a
-table write cut in this way must be written again. apb_pready is low while the
-APB domain is in reset.
+apb_pready rises only for an access whose access phase the APB side's port
+registers hold. A master that leaves the access phase early, as under
+apb_rst_n, can therefore see it high at the first two edges after it leaves,
+and at no later edge. It is low while the APB domain is in reset.
+
+The core domain raises a reset notice at each core reset and holds it until
+the APB side has answered it, so the APB side sees a core reset of any legal
+length. An APB access that meets a core reset ends as given in the following
+table, in which times are counted from the edges of core_rst_n to the start of
+the access's setup cycle or to its completing edge, in cycles of the clock
+that the APB side runs on (scan_clk in capture mode). The bounds cover the
+synchronizers in both directions.
+
+===============================================  ===================================================
+Core reset                                       Outcome of the access
+===============================================  ===================================================
+core_rst_n low at a core_clk edge between the    apb_pslverr and read data 0. The access may or may
+setup cycle and 6 apb_clk cycles before the      not have taken effect.
+completing edge
+core_rst_n falls fewer than 6 apb_clk cycles     as in the row above, or a normal completion with
+before the completing edge                       the effect and read data of an access completed
+                                                 before the reset
+core_rst_n rises fewer than 10 apb_clk cycles    apb_pslverr, read data 0 and no effect, or a normal
+before the setup cycle starts                    completion
+core_rst_n rises 10 or more apb_clk cycles       normal completion
+before the setup cycle starts, with apb_rst_n
+high in those cycles and no core reset since
+===============================================  ===================================================
+
+An APB reset that holds apb_rst_n low in the 10 cycles after a core reset
+delays the answer to the notice, and the 10 cycles are then counted from the
+rise of apb_rst_n. The core domain never carries out after its reset a
+request raised before or during it. A cut TBL_CMD write leaves the entry that it names with its old or
+its new value and changes no other entry. Registers are cleared by the core
+reset in any case, so a table write cut in this way must be written again,
+from TBL_INDEX on.
 
 10 Latency and throughput
 =========================
@@ -582,11 +611,11 @@ Reset             During reset                            After it ends         
 core_rst_n alone  tlp_ready low (and for one cycle        Pipeline, contexts, discard and         A beat accepted at the first edge with
                   after). APB accesses end with           overload lists, OVERLOAD flag and       tlp_ready high is handled normally under
                   apb_pslverr.                            count, error log and configuration      the cleared configuration. An APB access
-                                                          registers are cleared, and the tables   that starts while the APB side still
-                                                          keep their contents. Slots already      sees the core reset notice, a few
-                                                          written are delivered. Every write is   apb_clk cycles after the reset ends,
-                                                          dropped as PORTAL_OFF until PORTAL_EN   ends with apb_pslverr and no effect, and
-                                                          is set.                                 later accesses complete normally.
+                                                          registers are cleared, and the tables   whose setup cycle starts 10 or more
+                                                          keep their contents. Slots already      apb_clk cycles after the reset ends
+                                                          written are delivered. Every write is   completes normally. One that starts
+                                                          dropped as PORTAL_OFF until PORTAL_EN   earlier may end with apb_pslverr and
+                                                          is set.                                 no effect (section 9).
 qe_rst_n alone    sq_valid low, and no pop.               The output stage is cleared and the     A pop at the first qe_clk edge at which
                                                           committed read pointer kept, so         sq_valid is high completes normally.
                                                           delivery restarts at the oldest slot
@@ -595,10 +624,10 @@ qe_rst_n alone    sq_valid low, and no pop.               The output stage is cl
                                                           again. sq_level reads 0 during the
                                                           reset and is valid again a few qe_clk
                                                           cycles after it ends.
-apb_rst_n alone   apb_pready low. Doorbell traffic goes   The APB side and its half of the        An access whose setup cycle is the first
-                  on.                                     handshake are idle. An access cut by    apb_clk cycle after the reset ends
-                                                          the reset may or may not have taken     completes normally, with added wait
-                                                          effect.                                 states while the core side finishes the
+apb_rst_n alone   apb_pready low from the third edge      The APB side and its half of the        An access whose setup cycle is the first
+                  after the master leaves the access      handshake are idle. An access cut by    apb_clk cycle after the reset ends
+                  phase (section 9). Doorbell traffic     the reset may or may not have taken     completes normally, with added wait
+                  goes on.                                effect.                                 states while the core side finishes the
                                                                                                   cut access.
 ================  ======================================  ======================================  ========================================
 
@@ -690,15 +719,17 @@ One slot                                           A slot is written once per pa
 Core reset alone and traffic                       Beats in the pipeline and all contexts are lost, and slots already
                                                    written are delivered. The first beat accepted after it, at the first
                                                    edge with tlp_ready high, is handled normally and so dropped as
-                                                   PORTAL_OFF (or for a lower code) until PORTAL_EN is set again. The
-                                                   first APB access may end with apb_pslverr while the APB side still
-                                                   sees the reset.
+                                                   PORTAL_OFF (or for a lower code) until PORTAL_EN is set again.
+Core reset and an APB access                       The access ends as section 9 gives. A request raised before or during
+                                                   the reset is never carried out after it, and no table entry changes
+                                                   but the one named by a completed or cut TBL_CMD write.
 qe reset alone and traffic                         Nothing is lost. Delivery restarts at the oldest slot not popped, and
                                                    a slot shown but not popped is shown again. A pop at the first edge
                                                    with sq_valid high completes normally.
 APB reset alone and traffic                        Traffic is not affected. An access cut by the reset may or may not
-                                                   have taken effect. An access that starts in the first apb_clk cycle
-                                                   after the reset completes normally.
+                                                   have taken effect, and apb_pready stays low from the third edge after
+                                                   the master leaves its access phase (section 9). An access that starts
+                                                   in the first apb_clk cycle after the reset completes normally.
 Core and qe resets that overlap                    The pointer clear runs, or both pointers are kept. Slots may be lost,
                                                    and none is delivered twice.
 =================================================  ======================================================================

@@ -1016,49 +1016,52 @@ check, the clock report, the floorplan check, the flow gate, the risk report,
 the scan shift, the reset check and the equivalence check each have a ``-bad``
 target that shows them failing on a bad input.
 
-=========================  ====================================================
-Target                     Does
-=========================  ====================================================
-``make bench``             every bench run in the simulator, four states; fails
-                           on any error line of the simulator
-``make gds``               synthesis and layout to the merged GDS
-``make handoff``           the hand-off views in build/handoff
-``make handoff-check``     the views read back in an empty top, port by port
-``make clock-report``      insertion, skew, offsets, hold buffers, SLVT share
-``make check-floorplan``   outline, utilization, macros, pins, grid
-``make flow-gate``         the flow's own faults and slack of the last stage
-``make risk-report``       timing of the four known risks (``risk-doc`` writes
-                           them into the specification)
-``make hold-buffers``      the cause of every hold buffer
-``make route-detours``     routed length against span of the signal nets
-``make model``             the protocol models (outside CI)
-``make eco-bench``         the release 1.1 bench on the patched RTL
-``make eco-gds``           the release 1.1 ECO on the routed release 1.0
-                           database, to the merged GDS
-``make eco-handoff``       the release 1.1 hand-off views in build/eco/handoff
-``make eco-checks``        every project check on the ECO's database (clock
-                           report, floorplan, flow gate, equivalence, reset
-                           check, hand-off check, scan shift)
-``make fast-TARGET``       any target above for release 1.2, in build/fast
-                           (``fast-gds``, ``fast-handoff``, ``fast-risk-report``
-                           and so on)
-``make fast-checks``       every project check on release 1.2's database
-``make fast-pin-table``    the pin table of release 1.2 from the rebuilt
-                           release 1.0 layout
-``make lp-TARGET``         any target above for release 1.3, in build/lp
-                           (``lp-gds``, ``lp-handoff``, ``lp-bench`` and so on)
-``make lp-checks``         every project check on release 1.3's database
-``make gate-enables``      slack at the clock gates' enables by macro group
-                           (``lp-gate-enables`` for release 1.3,
-                           ``lp-gate-enables-bad`` with a pin name that no
-                           gate has)
-``make flush-probe``       the flush test's polls under Verilator and the
-                           simulator, compared (``flush-probe-bad``)
-``make signoff-1.1``,      one release rebuilt from a clean checkout, its
-``signoff-1.3``,           whole sign-off run and its project checks
+==============================  ====================================================
+Target                          Does
+==============================  ====================================================
+``make bench``                  every bench run in the simulator, four states; fails
+                                on any error line of the simulator
+``make gds``                    synthesis and layout to the merged GDS
+``make handoff``                the hand-off views in build/handoff
+``make handoff-check``          the views read back in an empty top, port by port
+``make clock-report``           insertion, skew, offsets, hold buffers, SLVT share
+``make check-floorplan``        outline, utilization, macros, pins, grid
+``make flow-gate``              the flow's own faults and slack of the last stage
+``make risk-report``            timing of the four known risks (``risk-doc`` writes
+                                them into the specification)
+``make hold-buffers``           the cause of every hold buffer
+``make route-detours``          routed length against span of the signal nets
+``make model``                  the protocol models (outside CI)
+``make eco-bench``              the release 1.1 bench on the patched RTL
+``make eco-TARGET``             any target above for release 1.1, in build/eco
+                                (``eco-gds``, ``eco-handoff``, ``eco-clock-report``
+                                and so on)
+``make eco-checks``             every project check on release 1.1's database
+                                (clock report, floorplan, flow gate, equivalence,
+                                reset check, hand-off check, scan shift)
+``make clock-report-eco-hold``  the clock report's hold-buffer count on a copy of
+                                the database whose hold buffers carry the ECO
+                                stage's names, and its failure at a limit of 0 %
+``make fast-TARGET``            any target above for release 1.2, in build/fast
+                                (``fast-gds``, ``fast-handoff``, ``fast-risk-report``
+                                and so on)
+``make fast-checks``            every project check on release 1.2's database
+``make fast-pin-table``         the pin table of release 1.2 from the rebuilt
+                                release 1.0 layout
+``make lp-TARGET``              any target above for release 1.3, in build/lp
+                                (``lp-gds``, ``lp-handoff``, ``lp-bench`` and so on)
+``make lp-checks``              every project check on release 1.3's database
+``make gate-enables``           slack at the clock gates' enables by macro group
+                                (``lp-gate-enables`` for release 1.3,
+                                ``lp-gate-enables-bad`` with a pin name that no
+                                gate has)
+``make flush-probe``            the flush test's polls under Verilator and the
+                                simulator, compared (``flush-probe-bad``)
+``make signoff-1.1``,           one release rebuilt from a clean checkout, its
+``signoff-1.3``,                whole sign-off run and its project checks
 ``signoff-1.2``,
 ``signoff-1.0``
-=========================  ====================================================
+==============================  ====================================================
 
 
 7 Release 1.4

@@ -567,15 +567,21 @@ apb_clk         core_clk    access request level, with      two-flop synchronize
                             address, write flag and write   the request, data held    before the request rises
                             data                            while it is high
 core_clk        apb_clk     acknowledge level, with read    two-flop synchronizer on  four-phase handshake, the data is stable
-                            data and error flag             the acknowledge, data     before the acknowledge rises
-                                                            held while it is high
+                            data and error flag             the acknowledge, data     before the acknowledge rises and is kept
+                                                            held from its rise until  through a core reset
+                                                            the request falls
 core_clk        apb_clk     interrupt level (IRQ_EN and     two-flop synchronizer     a level, and a delay of a few cycles is
                             log not empty)                                            harmless
 core_clk        qe_clk      pointer-clear request level     two-flop synchronizer     four-phase handshake of section 10.2
 qe_clk          core_clk    pointer-clear acknowledge       two-flop synchronizer     four-phase handshake of section 10.2
                             level
-core_clk        apb_clk     core reset notice level         two-flop synchronizer     ends APB accesses with an error while the
-                                                                                      core domain is in reset
+core_clk        apb_clk     core reset notice level         two-flop synchronizer     raised at each core reset and held until
+                                                                                      its echo returns, so the APB side sees a
+                                                                                      reset of any length and ends the accesses
+                                                                                      that meet it with an error
+apb_clk         core_clk    echo of the core reset notice   two-flop synchronizer     follows the synchronized notice and is low
+                                                                                      during an APB reset, and the core side
+                                                                                      takes no request until it has seen it
 qe_clk          core_clk    qe reset notice level           two-flop synchronizer     starts the pointer clear only while core
                                                                                       reset is also asserted
 each reset pin  its own     reset                           two-flop reset            assertion and release are both synchronous
@@ -613,8 +619,14 @@ The write pointer is kept through a core reset alone, so slots already written
 are still delivered. The committed read pointer is kept through a qe reset
 alone, so delivery restarts at the oldest slot not yet popped, and ordering
 waits while the buffer is full. Each side of the APB handshake returns to idle
-from its own reset, and the core reset notice lets the APB side end an access
-with apb_pslverr while the core domain is in reset.
+from its own reset. The APB side ends every access that meets the core reset
+notice with apb_pslverr and drops its request no later than the cycle in which
+it echoes the notice. The core side takes no request after its reset until the
+echo has returned and the request is low, so a request raised before or during
+the reset is never carried out after it, and the table registers cleared by
+the reset never reach a table. The read data and error flag of an acknowledge
+are kept through the reset, because the acknowledge may still be crossing to
+the APB side when the reset begins.
 
 10.2 Pointer clear
 ------------------

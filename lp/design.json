@@ -93,7 +93,7 @@
       "+test=stall",
       "+test=toggle",
       "+test=table",
-      "+test=resets +then=full_buffer_reset",
+      "+test=resets +then=full_buffer_reset,cut_table_write,cut_access,apb_reset_cut",
       "+test=workload",
       "+test=open_rate +then=test_mode",
       "+test=late_splice +then=overload_flag"

@@ -56,11 +56,30 @@ function_1_4_job=$!
 step lp-synth make lp-synth
 
 # ============================================================================
-# Release 1.3 flow, in the background beside release 1.0
+# Release 1.1 flow, in the background beside release 1.0
 # ============================================================================
 
 # Each lane runs in a subshell of its own, which leaves its pass and fail
 # counts in a file.
+(
+    passed=0
+    failed=0
+    step eco-flow make eco-final
+    step eco-check-floorplan make eco-check-floorplan
+    step eco-early signoff run signoff/mpd_eco.toml --early build/eco/flow/4_place.def \
+        --out "$CI_DIR/signoff-1.1-early"
+    step eco-flow-gate make eco-flow-gate
+    step eco-equiv make eco-equiv
+    step eco-scan-sim make eco-scan-sim SCAN_DB=build/eco/flow/final.odb
+    step eco-xcheck make eco-xcheck
+    echo "$passed $failed" > "$CI_DIR/eco.counts"
+) > "$CI_DIR/eco.log" 2>&1 &
+eco_job=$!
+
+# ============================================================================
+# Release 1.3 flow, in the background beside release 1.0
+# ============================================================================
+
 (
     passed=0
     failed=0
@@ -113,18 +132,7 @@ step flow-gate make flow-gate
 step equiv make equiv
 step scan-sim make scan-sim SCAN_DB=build/flow/final.odb
 step xcheck make xcheck
-
-# ============================================================================
-# Release 1.1 ECO on the routed database
-# ============================================================================
-
-step eco-layout make eco-gds
-step eco-frozen signoff run signoff/mpd_eco.toml --only frozen --out "$CI_DIR/signoff-eco-frozen"
-step eco-equiv make eco-equiv
-step eco-check-floorplan make eco-check-floorplan
-step eco-flow-gate make eco-flow-gate
-step eco-scan-sim make eco-scan-sim
-step eco-xcheck make eco-xcheck
+step clock-report-eco-hold make clock-report-eco-hold CLOCK_DB=build/flow/final.odb
 
 # ============================================================================
 # Function results
@@ -148,7 +156,7 @@ job_result signoff-function "$function_job" "$CI_DIR/signoff-function.log"
 job_result signoff-1.0-bench "$bench_1_0_job" "$CI_DIR/signoff-1.0-bench.log"
 job_result signoff-1.4-function "$function_1_4_job" "$CI_DIR/signoff-1.4-function.log"
 
-# The steps of releases 1.3 and 1.4, with their counts
+# The steps of releases 1.1, 1.3 and 1.4, with their counts
 # lane_counts NAME PID
 lane_counts() {
     wait "$2"
@@ -163,15 +171,16 @@ lane_counts() {
     fi
 }
 
+lane_counts eco "$eco_job"
 lane_counts lp "$lp_job"
 lane_counts spare "$spare_job"
 
 # ============================================================================
-# Outline and pins of releases 1.3 and 1.4
+# Outline and pins of releases 1.1, 1.3 and 1.4
 # ============================================================================
 
 # Each frozen check compares a layout with the release 1.0 layout of this
-# run, so it runs only here, after the release 1.0 flow and both lanes have
+# run, so it runs only here, after the release 1.0 flow and the lanes have
 # ended. It fails without a release 1.0 layout of this run.
 # frozen_check CONFIG OUT
 frozen_check() {
@@ -182,6 +191,7 @@ frozen_check() {
     signoff run "$1" --only frozen --out "$2"
 }
 
+step eco-frozen frozen_check signoff/mpd_eco.toml "$CI_DIR/signoff-1.1-frozen"
 step lp-frozen frozen_check signoff/mpd_lp.toml "$CI_DIR/signoff-1.3-frozen"
 step spare-frozen frozen_check signoff/mpd_spare.toml "$CI_DIR/signoff-1.4-frozen"
 

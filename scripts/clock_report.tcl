@@ -32,8 +32,9 @@ set slvt_limit         [limit CLOCK_SLVT_LIMIT 35.0]
 # test mode pin.
 set unbudgeted_ports   {*_clk *_rst_n scan_* test_mode}
 
-# Repair names each hold buffer it inserts with this prefix.
-set hold_prefix        hold
+# Hold repair names its buffers hold<N>, and the ECO stage's own inserts
+# are eco_hold<N>.
+set hold_pattern       {^(hold|eco_hold)[0-9]*$}
 
 # ============================================================================
 # Checks
@@ -74,7 +75,7 @@ proc budgeted_ports {direction} {
 
 proc report_clocks {} {
     global domains insertion_clocks insertion_limit skew_limit offset_tolerance offset_reach
-    global port_tolerance hold_area_limit slvt_limit hold_prefix build_dir
+    global port_tolerance hold_area_limit slvt_limit hold_pattern build_dir
 
     set corner $::env(CLOCK_CORNER)
     if {$corner ni {ss ff}} {
@@ -221,7 +222,7 @@ proc report_clocks {} {
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt_count
         }
-        if {[string match ${hold_prefix}* [$inst getName]] && [get_property [get_cells [$inst getName]] is_buffer]} {
+        if {[regexp $hold_pattern [$inst getName]] && [get_property [get_cells [$inst getName]] is_buffer]} {
             set hold_area [expr {$hold_area + $area}]
             incr hold_count
         }

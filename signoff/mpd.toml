@@ -145,7 +145,7 @@ reason = "APB access acknowledge, a four-phase level held until the request fall
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_regs.ack_rdata", "u_ctrl.u_regs.ack_error"]
-reason = "read data and error flag, stable while the acknowledge is high and taken only behind the synchronized acknowledge"
+reason = "read data and error flag, stable while the acknowledge is high and taken only behind the synchronized acknowledge, except that a core reset clears them while the acknowledge may still be crossing, a fault of release 1.0 that release 1.1 mends"
 
 # Interrupt
 [[crossing]]
@@ -159,7 +159,7 @@ reason = "error log not empty and enabled, a level that apb_irq follows a few cy
 scheme = "synchroniser"
 from = ["u_core_rst_sync.rst"]
 to = ["u_ctrl.u_apb.u_core_notice_sync.*"]
-reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error"
+reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error; a reset shorter than an apb_clk period can pass it unseen, a fault of release 1.0 that release 1.1 mends"
 
 [[crossing]]
 scheme = "synchroniser"

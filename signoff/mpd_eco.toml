@@ -5,66 +5,25 @@ design = "eco/design.json"
 # 85 minutes on the routed layout, past the default time-out.
 patience = 3
 
-# Release 1.1 is the routed release 1.0 design with the cones of the
-# patched RTL. files.synth is the synthesized patched RTL.
+# Release 1.1 is the function of release 1.0 with the patches of eco/,
+# synthesized and laid out afresh at the core period of release 1.0 in its
+# outline and pins.
 [files]
 synth = "build/eco/synth/mpd_synth.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
 # ============================================================================
-# Frozen release 1.0 layout
+# Outline and pins of release 1.0
 # ============================================================================
 
-# The ECO adds cells and wires only. The cells that lost every load once
-# the changed registers left their old cones are removed, and are the only
-# start cells that may be missing.
+# Release 1.1 takes the place of release 1.0 on the chip, so the die, the
+# pins, their layers and their order stay those of the rebuilt release 1.0
+# layout. Everything inside is free.
 [frozen]
 start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the routed release 1.0 layout"
-except = [
-    "rebuffer7849",
-    "rebuffer7850",
-    "remap11617",
-    "u_front.u_ingress._03810_",
-    "u_front.u_ingress._04398_",
-    "u_front.u_ingress._04420_",
-    "u_front.u_ingress._04671_",
-    "u_front.u_ingress._06350_",
-    "u_front.u_ingress._06841_",
-    "u_front.u_ingress._06842_",
-    "u_front.u_ingress._06844_",
-    "u_front.u_ingress._06845_",
-    "u_front.u_ingress._06846_",
-    "u_front.u_ingress._06847_",
-    "u_front.u_ingress._06848_",
-    "u_front.u_ingress._06859_",
-    "u_front.u_ingress._06860_",
-    "u_front.u_ingress._06861_",
-    "u_front.u_ingress._06862_",
-    "u_front.u_ingress._06863_",
-    "u_front.u_ingress._06864_",
-    "u_front.u_ingress._06865_",
-    "u_front.u_ingress._06866_",
-    "u_front.u_ingress._06867_",
-    "u_front.u_ingress._06868_",
-    "u_front.u_lookup._07131_",
-    "u_front.u_lookup._07202_"
-]
-
-# Bounds derived from the cones before the first ECO run (make eco-cone)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 419
-
-[[goal]]
-figure = "nets_rerouted"
-max = 952
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 is the repaired 1.05 GHz part that drops into the place of release 1.0 on the chip"
 
 # ============================================================================
 # Modes
@@ -201,7 +160,7 @@ reason = "APB access acknowledge, a four-phase level held until the request fall
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_regs.ack_rdata", "u_ctrl.u_regs.ack_error"]
-reason = "read data and error flag, stable while the acknowledge is high and taken only behind the synchronized acknowledge"
+reason = "read data and error flag, written in the cycle that raises the acknowledge and kept through a core reset, so stable from the acknowledge's rise until the request falls, and taken only behind the synchronized acknowledge"
 
 # Interrupt
 [[crossing]]
@@ -213,9 +172,15 @@ reason = "error log not empty and enabled, a level that apb_irq follows a few cy
 # Reset notices
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_rst_sync.rst"]
+from = ["u_ctrl.u_regs.notice"]
 to = ["u_ctrl.u_apb.u_core_notice_sync.*"]
-reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error"
+reason = "core reset notice, a level raised by each core reset and held until its echo returns, which ends APB accesses with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_apb.notice_ack"]
+to = ["u_ctrl.u_regs.u_notice_ack_sync.*"]
+reason = "echo of the core reset notice, a level that follows the synchronized notice and is low during an APB reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -272,7 +237,7 @@ reason = "ignored TLP header and prefix fields, and apb_penable, which the slave
 # ============================================================================
 
 # The abstract and the timing models of release 1.1 are committed. make
-# eco-handoff writes them from the ECO's database, and make
+# eco-handoff writes them from its routed database, and make
 # eco-handoff-commit copies them here.
 [[rebuilt]]
 committed = "handoff/1.1/mpd.lef"
@@ -321,3 +286,24 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco_overload_page_compare.patch"
 fails = "bench"
+
+# The core side leaves its reset state without the echo of the notice
+[[fault]]
+patch = "tests/faults/eco_stale_core_request.patch"
+fails = "bench"
+
+# The core reset clears the acknowledge's read data and error flag
+[[fault]]
+patch = "tests/faults/eco_ack_data_cleared.patch"
+fails = "bench"
+
+# apb_pready raised outside an access phase
+[[fault]]
+patch = "tests/faults/eco_ready_outside_access.patch"
+fails = "bench"
+
+# R7 core reset notice on apb_clk
+[[fault]]
+patch = "tests/faults/eco_no_core_reset_notice.patch"
+fails = "bench"
+release = true

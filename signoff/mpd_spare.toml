@@ -163,7 +163,7 @@ reason = "APB access acknowledge, a four-phase level held until the request fall
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_regs.ack_rdata", "u_ctrl.u_regs.ack_error"]
-reason = "read data and error flag, stable while the acknowledge is high and taken only behind the synchronized acknowledge"
+reason = "read data and error flag, written in the cycle that raises the acknowledge and kept through a core reset, so stable from the acknowledge's rise until the request falls, and taken only behind the synchronized acknowledge"
 
 # Interrupt
 [[crossing]]
@@ -175,9 +175,15 @@ reason = "error log not empty and enabled, a level that apb_irq follows a few cy
 # Reset notices
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_rst_sync.rst"]
+from = ["u_ctrl.u_regs.notice"]
 to = ["u_ctrl.u_apb.u_core_notice_sync.*"]
-reason = "core reset notice, a level held for the whole reset, which ends APB accesses with an error"
+reason = "core reset notice, a level raised by each core reset and held until its echo returns, which ends APB accesses with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_apb.notice_ack"]
+to = ["u_ctrl.u_regs.u_notice_ack_sync.*"]
+reason = "echo of the core reset notice, a level that follows the synchronized notice and is low during an APB reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -304,9 +310,8 @@ release = true
 
 # R7 core reset notice on apb_clk
 [[fault]]
-patch = "tests/faults/no_core_reset_notice.patch"
+patch = "tests/faults/lp_no_core_reset_notice.patch"
 fails = "bench"
-build = "make lp-src"
 release = true
 
 # R11 tick frozen behind a full buffer
@@ -429,3 +434,18 @@ needs = ["build/spare/flow/final.def"]
 [[goal]]
 figure = "power_mw"
 max = 179.0
+
+# The core side leaves its reset state without the echo of the notice
+[[fault]]
+patch = "tests/faults/lp_stale_core_request.patch"
+fails = "bench"
+
+# The core reset clears the acknowledge's read data and error flag
+[[fault]]
+patch = "tests/faults/lp_ack_data_cleared.patch"
+fails = "bench"
+
+# apb_pready raised outside an access phase
+[[fault]]
+patch = "tests/faults/lp_ready_outside_access.patch"
+fails = "bench"
