@@ -15,13 +15,13 @@ The figures of these notes come from run r16 (commit 7decc1f), the layout of
 the final sign-off run of release 1.0, and each table names the run of its
 figures. The verdict of that run is kept in its sign-off record.
 
-Release 1.1 is a functional ECO on that layout (mpd Release Notes, section
-1). Its frozen check found pins, pin order, outline, placement and clock tree
-unchanged, so the outline, pin, supply and clock figures of these notes hold
-for it, and its timing figures are those of its own run (r19). Its abstract equals
-that of release 1.0, and its timing models, committed under handoff/1.1,
-move the worst slack of every port group by 1.0 ps at most, at tlp_ready.
-The chip takes the views of release 1.1. The outline is given in the
+Release 1.1 is the function of release 1.0 with the zero-length change and
+the core reset repair, laid out afresh in the outline and pins of release 1.0
+(mpd Release Notes, sections 1 and 8). Its frozen check finds pins, pin order
+and outline unchanged, so the outline, pin and supply figures of these notes
+hold for it, and its clock and timing figures are those of its own run (r42).
+Its abstract equals that of release 1.0, and its timing models are committed
+under handoff/1.1. The chip takes the views of release 1.1. The outline is given in the
 following table. The core is sized from the frozen netlist at 66% starting
 utilization on a 1.5:1 rectangle (mpd Specification, section 15.2), and the die
 adds a margin of 2.16 µm on each side.

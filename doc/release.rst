@@ -127,11 +127,12 @@ adds the following.
 1.7 Rebuilding
 --------------
 
-``make signoff`` rebuilds release 1.0 from an empty build folder, applies the
-ECO and runs the whole sign-off of signoff/mpd_eco.toml, then every project
-check on the ECO's database (``make eco-checks``). ``make signoff-1.0`` is the
-sign-off of release 1.0 alone, with signoff/mpd.toml and the project checks
-on its own database.
+Up to commit ac535ed, ``make signoff`` rebuilt release 1.0, applied the ECO
+and ran the whole sign-off of signoff/mpd_eco.toml and every project check
+on the ECO's database. Release 1.1 is now laid out afresh (section 8), and
+``make signoff-1.1`` rebuilds release 1.0 and release 1.1 side by side
+before the same runs. ``make signoff-1.0`` is the sign-off of release 1.0
+alone, with signoff/mpd.toml and the project checks on its own database.
 
 2 Release 1.0
 =============
@@ -1094,12 +1095,13 @@ over the cells of the final layout.
 7.2 Status
 ----------
 
-Release 1.4 is not yet signed off. A whole sign-off run of its first layout
+Release 1.4 is not signed off. A whole sign-off run of its first layout
 (r39, commit 71043a7) passed every check but record, and sign-off's slack,
 electrical, power, drc, placement, routing and ir groups and every project
-check passed on the current layout (r40, commit a1e573c). The recorded
-clean-checkout run and the release runs are still to run. Release 1.3 stays
-current until they pass.
+check passed on the layout of r40 (commit a1e573c). Both layouts predate
+the core reset repair of section 8. At the current commit its flow lays out
+the repaired netlist of release 1.3, which only CI's early run and project
+checks have judged. Release 1.3 stays current.
 
 7.3 Release 1.3 against release 1.4
 -----------------------------------
@@ -1126,3 +1128,109 @@ their inputs are tied, and sign-off counts nothing for the decaps, which
 have no Liberty view; their gate leakage by SPICE is about 0.2 µW. The rest
 of the change comes from the relegalized placement and the rebuilt trees
 and repairs.
+
+
+8 Core reset repair of releases 1.1 and 1.3
+===========================================
+
+8.1 Change
+----------
+
+Releases 1.1 and 1.3 are respun with a repair of the control logic that
+meets core resets during APB accesses. Three faults had been in it since
+release 1.0: a TBL_CMD write cut by a short core reset was carried out after
+the reset on the cleared registers and overwrote page entry 0, a read whose
+acknowledge was crossing when the reset began ended OKAY with data 0, and
+the design's own assertion on apb_pready stopped a simulation in which
+apb_rst_n cut an access. The core domain now raises a reset notice at each
+reset and holds it until the APB side echoes it, takes no request until the
+echo has returned, and keeps the acknowledge's data through the reset. The
+outcome at the ports is given in the mpd Interface Specification, sections
+9, 11.1 and 12, and the design in the mpd Specification, sections 9.2 and
+10.1 (run record r41).
+
+The repair is part of eco/rtl.patch, so both releases take it from the same
+sources, with the bench's three new steps in eco/bench.patch. Release 1.3
+keeps its flow and settings. Release 1.1 adds six registers, which the cone
+ECO of section 1.2 cannot place, so it is now synthesized and laid out
+afresh with the flow and settings of release 1.0 and release 1.0's pins
+(make eco-gds). Its configuration keeps the pins, pin order and outline of
+release 1.0 in its [frozen] table, in place of the ECO's placement and clock
+tree. The ECO scripts, eco/layout.tcl and eco/cone.py, stay in eco/ and last
+ran at commit ac535ed.
+
+.. image:: layout_routed_1_1.png
+   :width: 480
+   :alt: routed layout of release 1.1
+
+The picture is the routed layout of release 1.1 laid out afresh (run r41,
+rebuilt to the same final DEF by r42).
+
+8.2 Sign-off
+------------
+
+Both releases were rebuilt from a clean checkout of commit d5ba4a4 by
+``make signoff SIGNOFF_FLAGS=--record`` (r42), whose final DEFs equal those
+of r41: release 1.0 6fb1523c, release 1.1 9ebbd7c2 and release 1.3
+8eaaf2d0. The runs are given in the following table.
+
+=====  =======  ===========================================  ===============
+Run    Commit   Command                                      Verdict
+=====  =======  ===========================================  ===============
+r42    d5ba4a4  make signoff SIGNOFF_FLAGS=--record, from a  none: the run
+                clean checkout                               of mpd_eco was
+                                                             killed after
+                                                             30 checks had
+                                                             passed
+r43    d5ba4a4  signoff run signoff/mpd_lp.toml --record,    SIGNOFF PASS,
+                on the build of r42                          31 checks
+r44    d5ba4a4  signoff run signoff/mpd_eco.toml --only      PARTIAL, every
+                ... --record, three runs on the build of     check passed
+                r42
+=====  =======  ===========================================  ===============
+
+Every project check passed on both databases. The release runs were not
+run. Release 1.1 has every check passed on this commit, across r42 and r44,
+but no single whole run (run record r42).
+
+8.3 Targets
+-----------
+
+The following table gives the main figures of both releases before the
+repair (r37) and after it (r43, r44).
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     1.1, r37     1.1, r44     1.3, r37     1.3, r43
+=========================  ===========  ===========  ===========  ===========
+Setup at SS                +29.2 ps     +54.3 ps     +39.6 ps     +36.7 ps
+Hold, worst                +8.6 ps      +1.6 ps      +9.5 ps      +0.3 ps
+Power, workload at TT      195.6 mW     196.0 mW     143.1 mW     143.2 mW
+Static IR drop, VDD        2.36%        2.37%        1.66%        1.66%
+Worst slew                 239.8 ps     289.5 ps     232.8 ps     234.0 ps
+Hold buffers               4.55%        4.38%        4.74%        4.90%
+SLVT share                 0.17%        0.21%        0.68%        3.82%
+Synthesized cells          84,037       82,807       79,604       82,442
+=========================  ===========  ===========  ===========  ===========
+
+Both worst hold slacks are in shift mode, at FF for release 1.1 and at TT
+for release 1.3 (+0.5 ps at FF), and are thinner than before. Their cause
+was not traced.
+
+8.4 Hand-off
+------------
+
+handoff/1.1 and handoff/1.3 hold the views of the new layouts. The
+abstracts are unchanged, since pins, outline and obstructions are frozen,
+and the timing models follow the new netlists and parasitics. The rebuilt
+checks of r42 and r43 compared them with the views just built.
+
+8.5 Known limitations
+---------------------
+
+- The bounds of 6 and 10 apb_clk cycles are derived from the synchronizers;
+  the bench checks them with flops that never go metastable, and its new
+  steps leave the cases of run record r41 untested.
+- The second draw of mutants was not run on the repaired RTL.
+- At the current commit the flows of releases 1.2 and 1.4 build their
+  layouts with the repair, which is not signed off for either; release 1.2
+  as released rebuilds at commit ac535ed.

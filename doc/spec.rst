@@ -203,9 +203,10 @@ the check stage raises neither the pass towards the merge stage (chk_valid) nor
 an error record. The beat leaves the pipeline there, and the merge stage never
 sees it. Until then it is counted in flight by the admission credit like any
 beat, as in release 1.0, so tlp_ready, throughput and latency do not change.
-The change was made as a functional ECO on the routed layout of release 1.0.
-Its outcome at the ports is given in the mpd Interface Specification, section
-3.
+Release 1.1 first made the change as a functional ECO on the routed layout of
+release 1.0, and is now laid out afresh with the repair of section 10.1 (mpd
+Release Notes, section 8). Its outcome at the ports is given in the mpd
+Interface Specification, section 3.
 
 A table write enters the lookup pipeline as a flush token in a cycle in which
 tlp_ready holds the port idle. The token moves in order with the beats, so

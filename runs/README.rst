@@ -71,9 +71,18 @@ r39   release 1.4 first layouts and    sign-off   +52.8       0         +9.4    
       decaps
 r40   release 1.4, decaps by power     sign-off   +34.4       0         +9.4        0         0      32,361     a1e573c
       in bins, sign-off groups
+r41   core reset repair, releases      route      +95.5       0         +8.1        0         0      32,361     80d5eeb
+      1.1 and 1.3 laid out; 1.3:                  +35.8       0         +10.0
+r42   make signoff of the repaired     sign-off   +54.3       0         +1.6        0         0      32,361     d5ba4a4
+      releases, release 1.1 run
+      killed
+r43   release 1.3 whole sign-off on    sign-off   +36.7       0         +0.3        0         0      32,361     d5ba4a4
+      the build of r42
+r44   release 1.1 remaining checks     sign-off   +54.3       0         +1.6        0         0      32,361     d5ba4a4
+      and record on the build of r42
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33, r34, r37 and r38 the setup and hold
+For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33, r34, r37, r38, r42 to r44 the setup and hold
 columns give the worst slack of all clocks, modes and corners in the run's
 report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
@@ -92,7 +101,9 @@ The first start of r26, named r26a, was stopped after its first checks:
 its clone stood where sign-off's lock check found no locked limits to
 compare, and that check gave N/A (record r26). r28's figures are the flow's
 final report of the rebuilt release 1.2 layout, whose sign-off power run
-gave r26's 210.68 mW. r29 and r31 give the flow's final report (r29 that of
+gave r26's 210.68 mW. r41's figures are the flow's final report of both layouts, which r42
+rebuilt to the same final DEFs; its files are those that 80d5eeb took in.
+r29 and r31 give the flow's final report (r29 that of
 its layout B), r30 sign-off's slack check of its layout E, and r32 the
 flush poll probe of both simulators. r29 and r30 ran on working files
 between commits fc01dc4 and 3dba696, whose changes 3dba696 took in (its
@@ -148,5 +159,7 @@ diagnosis, the fix and the figures before and after.
 - ``r36_second_draw.rst``
 - ``r37_bench_signoff.rst``, r37 and r38
 - ``r39_spares_decaps.rst``, r39 and r40
+- ``r41_core_reset_repair.rst``
+- ``r42_repair_signoff.rst``, r42 to r44
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
 - ``release_1_2_vs_1_3.rst``, release 1.2 against release 1.3
