@@ -191,9 +191,27 @@ frozen_check() {
     signoff run "$1" --only frozen --out "$2"
 }
 
-step eco-frozen frozen_check signoff/mpd_eco.toml "$CI_DIR/signoff-1.1-frozen"
-step lp-frozen frozen_check signoff/mpd_lp.toml "$CI_DIR/signoff-1.3-frozen"
-step spare-frozen frozen_check signoff/mpd_spare.toml "$CI_DIR/signoff-1.4-frozen"
+# The three checks read two DEFs each and take minutes, so they run side by
+# side, each in a lane of its own.
+# frozen_lane NAME CONFIG OUT
+frozen_lane() {
+    (
+        passed=0
+        failed=0
+        step "$1" frozen_check "$2" "$3"
+        echo "$passed $failed" > "$CI_DIR/$1-lane.counts"
+    ) > "$CI_DIR/$1-lane.log" 2>&1
+}
+
+frozen_lane eco-frozen signoff/mpd_eco.toml "$CI_DIR/signoff-1.1-frozen" &
+eco_frozen_job=$!
+frozen_lane lp-frozen signoff/mpd_lp.toml "$CI_DIR/signoff-1.3-frozen" &
+lp_frozen_job=$!
+frozen_lane spare-frozen signoff/mpd_spare.toml "$CI_DIR/signoff-1.4-frozen" &
+spare_frozen_job=$!
+lane_counts eco-frozen-lane "$eco_frozen_job"
+lane_counts lp-frozen-lane "$lp_frozen_job"
+lane_counts spare-frozen-lane "$spare_frozen_job"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
