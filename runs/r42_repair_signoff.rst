@@ -139,3 +139,8 @@ A fresh clone of d5ba4a4 ran ``.ci/run`` with an empty HOME between r42
 and r43: 44 passed, 0 failed, in 55.6 minutes, with the new release 1.1
 lane (flow, floorplan check, early run, flow gate, equivalence, scan shift,
 reset check, frozen check) and ``clock-report-eco-hold``.
+
+The three frozen checks, about seven minutes each, then ran one after
+another. Commit 60f7b23 runs them side by side, and a fresh clone of it
+with an empty HOME, alone on the machine, passed the same 44 steps in 42.0
+minutes.
