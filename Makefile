@@ -378,6 +378,23 @@ risk-report-bad:
 	@cat $(RISK_DIR)/bad/summary.log
 	@echo "risk-report rejects the report without the merge loop"
 
+# The register that shift mode's port budgets count from, chosen as the flow
+# chooses it (before its wires are extracted) and as sign-off does (after),
+# with the mean arrival at each corner. A report only: it changes nothing and
+# starts no flow. REFERENCE_BUILD names a release's flow folder.
+REFERENCE_BUILD ?= $(FLOW_BUILD)
+
+.PHONY: shift-reference
+shift-reference:
+	@test -f $(REFERENCE_BUILD)/final.odb || { echo "shift-reference: no $(REFERENCE_BUILD)/final.odb"; exit 1; }
+	@for corner in ss ff; do \
+	    out=$(REFERENCE_BUILD)/reports/shift_reference_$$corner.txt; rm -f $$out; \
+	    REFERENCE_CORNER=$$corner REFERENCE_OUT=$$out FLOW_BUILD=$(REFERENCE_BUILD) \
+	        $(PNR) $(PNR_FLAGS) scripts/shift_reference.tcl > $(REFERENCE_BUILD)/logs/shift_reference_$$corner.log 2>&1 || \
+	        { tail -n 20 $(REFERENCE_BUILD)/logs/shift_reference_$$corner.log; rm -f $$out; exit 1; }; \
+	    cat $$out; \
+	done
+
 # The tables of the specification's section on the known risks and the
 # reasons of the skew schedule are written from the two reports, naming the
 # run whose layout they timed (RISK_RUN=r12).
