@@ -1164,15 +1164,16 @@ ran at commit ac535ed.
    :alt: routed layout of release 1.1
 
 The picture is the routed layout of release 1.1 laid out afresh (run r41,
-rebuilt to the same final DEF by r42).
+rebuilt to the same final DEF by r42 and r45).
 
 8.2 Sign-off
 ------------
 
-Both releases were rebuilt from a clean checkout of commit d5ba4a4 by
-``make signoff SIGNOFF_FLAGS=--record`` (r42), whose final DEFs equal those
-of r41: release 1.0 6fb1523c, release 1.1 9ebbd7c2 and release 1.3
-8eaaf2d0. The runs are given in the following table.
+Both releases were rebuilt from a clean checkout of commit a8bf92f by
+``make signoff SIGNOFF_FLAGS=--record`` (r45), whose final DEFs equal those
+of r41 and r42: release 1.0 6fb1523c, release 1.1 9ebbd7c2 and release 1.3
+8eaaf2d0. The design, flow and configuration files of a8bf92f are those of
+d5ba4a4. The runs are given in the following table.
 
 =====  =======  ===========================================  ===============
 Run    Commit   Command                                      Verdict
@@ -1187,20 +1188,30 @@ r43    d5ba4a4  signoff run signoff/mpd_lp.toml --record,    SIGNOFF PASS,
 r44    d5ba4a4  signoff run signoff/mpd_eco.toml --only      PARTIAL, every
                 ... --record, three runs on the build of     check passed
                 r42
+r45    a8bf92f  make signoff SIGNOFF_FLAGS=--record, from a  SIGNOFF PASS,
+                clean checkout                               31 checks, for
+                                                             mpd_eco and
+                                                             mpd_lp
+r45a   a8bf92f  signoff run signoff/mpd_eco.toml --release,  SIGNOFF PASS,
+                on the build of r45                          32 checks
+r45b   a8bf92f  signoff run signoff/mpd_lp.toml --release,   not run
+                on the build of r45
+r45c   a8bf92f  signoff run CONFIG --only mutants --seed 2,  PARTIAL, passed
+                both configurations, on the build of r45     on both
 =====  =======  ===========================================  ===============
 
-Every project check passed on both databases. The release runs were not
-run. Release 1.1 has every check passed on this commit, across r42 and r44,
-but no single whole run (run record r42).
+Every project check passed on both databases in r45. The second draw of
+mutants caught 29 of 30 on release 1.1 and 28 of 30 on release 1.3, with 20
+of 20 in control logic on both (run record r45).
 
 8.3 Targets
 -----------
 
 The following table gives the main figures of both releases before the
-repair (r37) and after it (r43, r44).
+repair (r37) and after it (r45, equal to those of r43 and r44).
 
 =========================  ===========  ===========  ===========  ===========
-Figure                     1.1, r37     1.1, r44     1.3, r37     1.3, r43
+Figure                     1.1, r37     1.1, r45     1.3, r37     1.3, r45
 =========================  ===========  ===========  ===========  ===========
 Setup at SS                +29.2 ps     +54.3 ps     +39.6 ps     +36.7 ps
 Hold, worst                +8.6 ps      +1.6 ps      +9.5 ps      +0.3 ps
@@ -1213,8 +1224,16 @@ Synthesized cells          84,037       82,807       79,604       82,442
 =========================  ===========  ===========  ===========  ===========
 
 Both worst hold slacks are in shift mode, at FF for release 1.1 and at TT
-for release 1.3 (+0.5 ps at FF), and are thinner than before. Their cause
-was not traced.
+for release 1.3 (+0.5 ps at FF), on paths from a data input to a register,
+and are thinner than before. On release 1.1 the flow chooses the register
+that shift mode's port budgets count from before it extracts the wires, and
+that register arrives 9 to 11 ps after the mean, so the flow's hold repair
+sees input paths about 7 ps better than sign-off does. On release 1.3 the
+qe_clk shift feed has a long wire whose delay is 11 ps longer in sign-off's
+extraction, whose reduced network puts most of the coupling capacitance at
+the far end, than in the flow's, so qe_clk registers are clocked later in
+shift mode than the flow balanced them. Mending either needs a new layout
+(run record r46).
 
 8.4 Hand-off
 ------------
@@ -1222,7 +1241,7 @@ was not traced.
 handoff/1.1 and handoff/1.3 hold the views of the new layouts. The
 abstracts are unchanged, since pins, outline and obstructions are frozen,
 and the timing models follow the new netlists and parasitics. The rebuilt
-checks of r42 and r43 compared them with the views just built.
+checks of r42, r43 and r45 compared them with the views just built.
 
 8.5 Known limitations
 ---------------------
@@ -1230,7 +1249,7 @@ checks of r42 and r43 compared them with the views just built.
 - The bounds of 6 and 10 apb_clk cycles are derived from the synchronizers;
   the bench checks them with flops that never go metastable, and its new
   steps leave the cases of run record r41 untested.
-- The second draw of mutants was not run on the repaired RTL.
+- The release run of release 1.3 has not run on its current layout (r45b).
 - At the current commit the flows of releases 1.2 and 1.4 build their
   layouts with the repair, which is not signed off for either; release 1.2
   as released rebuilds at commit ac535ed.

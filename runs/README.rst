@@ -80,9 +80,14 @@ r43   release 1.3 whole sign-off on    sign-off   +36.7       0         +0.3    
       the build of r42
 r44   release 1.1 remaining checks     sign-off   +54.3       0         +1.6        0         0      32,361     d5ba4a4
       and record on the build of r42
+r45   make signoff of the repaired     sign-off   +54.3       0         +1.6        0         0      32,361     a8bf92f
+      releases, clean checkout; 1.3:              +36.7       0         +0.3
+      release and seed-2 runs
+r46   shift hold of the fresh          analysis   -           -         +1.6        -         -      -          c122d89
+      layouts traced; 1.3:                                              +0.3
 ====  ===============================  =========  ==========  ========  ==========  ========  =====  =========  ========
 
-For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33, r34, r37, r38, r42 to r44 the setup and hold
+For the whole sign-off runs r11, r12, r16, r17, r19, r20, r25, r26, r27, r33, r34, r37, r38, r42 to r45 the setup and hold
 columns give the worst slack of all clocks, modes and corners in the run's
 report. r13 was judged at global route on the frozen netlist, whose overflow
 column counts gcell edges over the adjusted capacity after repair, with
@@ -103,6 +108,9 @@ compare, and that check gave N/A (record r26). r28's figures are the flow's
 final report of the rebuilt release 1.2 layout, whose sign-off power run
 gave r26's 210.68 mW. r41's figures are the flow's final report of both layouts, which r42
 rebuilt to the same final DEFs; its files are those that 80d5eeb took in.
+r46 read the reports and parasitics of r42's build, whose final DEFs r45
+rebuilt, and ran ``make shift-reference`` on it; its hold column repeats
+sign-off's shift slack that it traced.
 r29 and r31 give the flow's final report (r29 that of
 its layout B), r30 sign-off's slack check of its layout E, and r32 the
 flush poll probe of both simulators. r29 and r30 ran on working files
@@ -161,5 +169,7 @@ diagnosis, the fix and the figures before and after.
 - ``r39_spares_decaps.rst``, r39 and r40
 - ``r41_core_reset_repair.rst``
 - ``r42_repair_signoff.rst``, r42 to r44
+- ``r45_repair_signoff.rst``, r45 and its release and seed-2 runs
+- ``r46_shift_hold_trace.rst``
 - ``release_1_1_vs_1_2.rst``, release 1.1 against release 1.2
 - ``release_1_2_vs_1_3.rst``, release 1.2 against release 1.3

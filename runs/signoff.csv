@@ -29,7 +29,7 @@ mpd_eco,bench_window_start_ns,3949
 mpd_eco,cell_area_um2,14484.7
 mpd_eco,core_area_um2,32360.6
 mpd_eco,die_area_um2,33965.6
-mpd_eco,excepted_endpoints,267
+mpd_eco,excepted_endpoints,269
 mpd_eco,exceptions,17
 mpd_eco,hold_slack_ns,0.001568
 mpd_eco,max_delays_ns,6.752
@@ -37,7 +37,7 @@ mpd_eco,period_ns,0.952
 mpd_eco,power_mw,196.038
 mpd_eco,setup_slack_ns,0.0543
 mpd_eco,synth_cells,82807
-mpd_eco,timed_endpoints,80040
+mpd_eco,timed_endpoints,80064
 mpd_eco,wire_length_um,828661
 mpd_fast,bench_beats_per_kcycle,1000
 mpd_fast,bench_contexts_open_max,56
