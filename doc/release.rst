@@ -1194,14 +1194,17 @@ r45    a8bf92f  make signoff SIGNOFF_FLAGS=--record, from a  SIGNOFF PASS,
                                                              mpd_lp
 r45a   a8bf92f  signoff run signoff/mpd_eco.toml --release,  SIGNOFF PASS,
                 on the build of r45                          32 checks
-r45b   a8bf92f  signoff run signoff/mpd_lp.toml --release,   not run
-                on the build of r45
+r45b   2226628  signoff run signoff/mpd_lp.toml --release,   SIGNOFF PASS,
+                on the build of r45                          32 checks
 r45c   a8bf92f  signoff run CONFIG --only mutants --seed 2,  PARTIAL, passed
                 both configurations, on the build of r45     on both
 =====  =======  ===========================================  ===============
 
-Every project check passed on both databases in r45. The second draw of
-mutants caught 29 of 30 on release 1.1 and 28 of 30 on release 1.3, with 20
+Every project check passed on both databases in r45. The release runs
+caught every fault of their configurations, 11 for release 1.1 and 26 for
+release 1.3, and matched the 22 recorded figures of each. Commit 2226628,
+from which r45b ran, changes none of the files that the run reads but
+runs/signoff.csv, which r45 wrote. The second draw of mutants caught 29 of 30 on release 1.1 and 28 of 30 on release 1.3, with 20
 of 20 in control logic on both (run record r45).
 
 8.3 Targets
@@ -1249,7 +1252,6 @@ checks of r42, r43 and r45 compared them with the views just built.
 - The bounds of 6 and 10 apb_clk cycles are derived from the synchronizers;
   the bench checks them with flops that never go metastable, and its new
   steps leave the cases of run record r41 untested.
-- The release run of release 1.3 has not run on its current layout (r45b).
 - At the current commit the flows of releases 1.2 and 1.4 build their
   layouts with the repair, which is not signed off for either; release 1.2
   as released rebuilds at commit ac535ed.

@@ -109,8 +109,11 @@ final report of the rebuilt release 1.2 layout, whose sign-off power run
 gave r26's 210.68 mW. r41's figures are the flow's final report of both layouts, which r42
 rebuilt to the same final DEFs; its files are those that 80d5eeb took in.
 r46 read the reports and parasitics of r42's build, whose final DEFs r45
-rebuilt, and ran ``make shift-reference`` on it; its hold column repeats
-sign-off's shift slack that it traced.
+rebuilt, and ran ``make shift-reference`` on it and again on r45's build;
+its hold column repeats sign-off's shift slack that it traced. The release
+run of release 1.3 in r45 (r45b) ran on r45's build from a clean checkout
+of 2226628, which changes none of the files that it reads but
+runs/signoff.csv.
 r29 and r31 give the flow's final report (r29 that of
 its layout B), r30 sign-off's slack check of its layout E, and r32 the
 flush poll probe of both simulators. r29 and r30 ran on working files

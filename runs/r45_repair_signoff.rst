@@ -5,8 +5,10 @@ r45 Sign-off of the repaired releases, whole and release
 Releases 1.1 and 1.3 with the core reset repair were signed off from one
 clean checkout of commit a8bf92f, whose design, flow and configuration files
 are those of d5ba4a4 (r42 to r44), with the flow at four threads and nothing
-else running beside the whole runs. The runs are given in the following
-table.
+else running beside the whole runs. The release run of release 1.3 (r45b)
+ran later on the same build, from a clean checkout of a later commit that
+changes none of the files it reads but runs/signoff.csv. The runs are given
+in the following table.
 
 =====  ====================================================  ==========  ==========================
 Run    Command                                               Time        Verdict
@@ -16,8 +18,8 @@ r45    ``make signoff SIGNOFF_FLAGS=--record``               170 min     SIGNOFF
                                                                          project check passed
 r45a   ``signoff run signoff/mpd_eco.toml --release``, on    75 min      SIGNOFF PASS, 32 checks
        the build of r45
-r45b   ``signoff run signoff/mpd_lp.toml --release``, on     -           not run
-       the build of r45
+r45b   ``signoff run signoff/mpd_lp.toml --release``, on     94 min      SIGNOFF PASS, 32 checks
+       the build of r45, from a clean checkout of 2226628
 r45c   ``signoff run CONFIG --only mutants --seed 2``, on    9 and 11    PARTIAL, the check passed
        the build of r45, for both configurations             min         on both
 =====  ====================================================  ==========  ==========================
@@ -86,9 +88,29 @@ wrote matched.
 r45b
 ====
 
-The release run of release 1.3 (``signoff run signoff/mpd_lp.toml
---release``) was not run: the session's time ran out after r45a. Release
-1.3's last release run is r38, on its earlier layout.
+The release run of release 1.3 ran alone on the build of r45, from a clean
+checkout of commit 2226628, whose design, flow, configuration and hand-off
+files are those of a8bf92f and whose runs/signoff.csv holds the rows that
+r45 wrote. It applied the release bars, planted every fault of the
+configuration and compared the recorded figures::
+
+  PASS  rebuilt      4 of 4 items passed, 9 s
+  PASS  slack        36 of 36 items passed, 941 s
+  PASS  exceptions   3 of 3 items passed, 4846 s
+  PASS  clocks       16 of 16 items passed, 4848 s
+  PASS  constrained  19 of 19 items passed, 4849 s
+  PASS  sdc          23 of 23 items passed, 4851 s
+  PASS  faults       26 of 26 items passed, 800 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS mpd_lp: 32 passed; not applicable: antenna, levels
+
+Every other check passed as in r45. The bench caught all 26 faults of
+signoff/mpd_lp.toml, the release 1.3 faults of the repair among them
+(lp_stale_core_request, lp_ready_outside_access, lp_ack_data_cleared and
+lp_no_core_reset_notice), and the 22 figures of runs/signoff.csv matched:
+setup +36.7 ps, hold +0.262 ps, 143.25 mW, 82,442 synthesized cells,
+timed_endpoints 80,136 and excepted_endpoints 269. The faults check noted
+that its copies of the project leave out 185 built files of over 1 MB.
 
 r45c
 ====
@@ -104,10 +126,3 @@ draw in r36 with the same bench: the lane rotation bit
 (u_front.u_ingress.u_rotate.by_two[493] inverted) in both releases, and on
 release 1.3 the SB macro 0 write enable stuck at 1 behind its clock gate,
 which no port sequence reaches (run record r36).
-
-Not run
-=======
-
-- Continuous integration on the records of this run: the commits after
-  a8bf92f add the report ``make shift-reference`` (run record r46) and
-  change documents and runs/signoff.csv, none of which CI runs.

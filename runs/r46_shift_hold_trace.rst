@@ -79,3 +79,7 @@ does not include:
 
 Neither margin is negative at any corner in sign-off (r45), so no item of
 signoff/pending covers them; they stay as open items in the README.
+
+``make shift-reference`` was run again on the build of r45 for both
+releases (layout_sha256 9ebbd7c2 and 8eaaf2d0) and gave the same registers
+and figures as above to the hundredth of a picosecond.
