@@ -1204,8 +1204,9 @@ Every project check passed on both databases in r45. The release runs
 caught every fault of their configurations, 11 for release 1.1 and 26 for
 release 1.3, and matched the 22 recorded figures of each. Commit 2226628,
 from which r45b ran, changes none of the files that the run reads but
-runs/signoff.csv, which r45 wrote. The second draw of mutants caught 29 of 30 on release 1.1 and 28 of 30 on release 1.3, with 20
-of 20 in control logic on both (run record r45).
+runs/signoff.csv, which r45 wrote. The second draw of mutants caught 29 of
+30 on release 1.1 and 28 of 30 on release 1.3, with 20 of 20 in control
+logic on both (run record r45).
 
 8.3 Targets
 -----------

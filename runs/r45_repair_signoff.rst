@@ -126,3 +126,10 @@ draw in r36 with the same bench: the lane rotation bit
 (u_front.u_ingress.u_rotate.by_two[493] inverted) in both releases, and on
 release 1.3 the SB macro 0 write enable stuck at 1 behind its clock gate,
 which no port sequence reaches (run record r36).
+
+Continuous integration
+======================
+
+After r45b was recorded, a fresh clone of commit e704e11 ran ``.ci/run``
+with an empty HOME, alone on the machine, and passed its 44 steps in 38
+minutes (``44 passed, 0 failed``).
